@@ -1,0 +1,188 @@
+Culcairn-BCG specification
+==========================
+
+Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator. One cluster owns a 2,048-row subdomain of a nonsymmetric system and solves it with Jacobi-preconditioned BiCGSTAB in FP32. The matrix is not stored on chip. Each iteration streams it twice over the 256-bit input stream, one 64-bit nonzero per lane per beat, and the solution and a status packet leave over the 256-bit output stream. The ports and packets are given in *Culcairn-BCG interface*.
+
+The cluster is built in ASAP7 at 900 MHz as two levels. Four copies of one hardened lane partition (``bcg_lane``, instances ``u_lane0`` to ``u_lane3``) sit at the corners of the cluster top (``bcg_cluster``), which holds the banked gather memory, its crossbar, the dot-product reduction, the scalar arithmetic and the packet sequencer.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Top level
+     - ``bcg_cluster``
+   * - Lane partition
+     - ``bcg_lane``, instances ``u_lane0`` (south-west), ``u_lane1`` (north-west), ``u_lane2`` (south-east), ``u_lane3`` (north-east)
+   * - Clock
+     - port ``clk``, SDC clock ``core_clk`` at both levels, one domain
+   * - Modes
+     - ``func`` at 1.111 ns, ``shift`` (scan shift) at 10 ns
+   * - Corners
+     - setup at SS, 0.63 V, 100 C; hold at SS and FF
+   * - Uncertainty
+     - 33 ps setup, 8 ps hold
+   * - Reset
+     - ``rst_n``, active low, synchronous
+   * - Sizing parameter
+     - ``VECTOR_PIPES`` of ``bcg_lane``, 2
+
+Arithmetic
+----------
+
+Every operation is IEEE-754 binary32 with round to nearest, ties to even. A subnormal input is taken as a zero of its own sign. A result is rounded with an unbounded exponent first, and a rounded magnitude below 2^-126 is then returned as a zero with the sign of the exact result. Every NaN result is the quiet NaN 0x7FC00000, and an overflow gives an infinity.
+
+Every vector operation is one fused multiply-add, fma(a, b, c) = a·b + c with a single rounding. A product alone is mul(a, b) = fma(a, b, −0), and a sum alone is add(a, c) = fma(a, 1, c). Because −0 is the identity of addition for every value, a missing term of a sum is taken as −0 without changing a result. Division is the correctly rounded quotient under the same rules. Negation flips the sign bit and is exact.
+
+The reference model (``model/``) computes these operations with integer arithmetic and reproduces the RTL bit for bit.
+
+Summation order
+~~~~~~~~~~~~~~~
+
+Row sums. The entries of a row are numbered n = 0, 1, 2 in the order in which they arrive. Entry n goes to partial sum n mod 8, and each partial sum starts at −0 and takes its entries in order, P(j) = fma(a(n), x(col(n)), P(j)). The row sum is ((P0 + P1) + (P2 + P3)) + ((P4 + P5) + (P6 + P7)). Eight partial sums cover a multiply-add latency of up to seven cycles, so a lane takes one entry per cycle even within one row.
+
+Dot products. Within a lane, the term of lane row e (0 to 511) goes to accumulator e mod 16, and each accumulator starts at −0 and takes its terms in order of e, A(k) = fma(u(e), w(e), A(k)). The lane's partial is the sum of the sixteen accumulators in pairs, level by level: (A0 + A1), (A2 + A3) and so on, then the pairs of those, down to one value. The cluster's result is (L0 + L1) + (L2 + L3) over the lanes' partials. The accumulators are shared by every unit of the lane and chosen by element, so a dot product does not depend on the unit schedule or on ``VECTOR_PIPES``.
+
+Algorithm
+---------
+
+Lane l owns rows 512l to 512l+511. It keeps x, r, the shadow residual r^, p, v, s, t and the diagonal inverse d in eight 256x64 SRAMs, two elements per word with the even row in the low half. The preconditioned vector under multiplication (p^ = d·p or s^ = d·s) for all 2,048 columns lives in the top's eight 256x32 gather banks. Column c is in bank 2·(c div 512) + (c mod 2) at address (c mod 512) div 2, so a lane writes one SRAM word into its own banks 2l and 2l+1 in one cycle and gathers from all eight.
+
+The loads write b into the SRAM of s, x0 into the SRAM of x, and d into its own SRAM. The SRAMs of p and t exchange roles at every P phase, because P reads p and writes the new p into the SRAM that held t, which is dead by then.
+
+Every element operation below is exact to the bit. Index i runs over the lane's 512 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Phase
+     - Kind
+     - Element operations
+   * - XBANK
+     - vector
+     - banks(i) = x(i), the loaded x0
+   * - RESID
+     - pass
+     - v(i) = row sum of A x0
+   * - INIT
+     - vector
+     - r(i) = fma(−1, v(i), b(i)), or fma(1, b(i), −0) when x0 is zero; r^(i) = p(i) = r(i); banks(i) = fma(d(i), r(i), −0); rho term (r(i), r(i)); x(i) = +0 when x0 is zero
+   * - SPMV1
+     - pass
+     - v(i) = row sum of A p^; terms (r(i), r(i)) and (r^(i), v(i)); when x is due its omega update, sh = fma(d(i), s(i), −0) and x(i) = fma(omega, sh, x(i))
+   * - S
+     - vector
+     - s(i) = fma(−alpha, v(i), r(i)); banks(i) = fma(d(i), s(i), −0)
+   * - SPMV2
+     - pass
+     - t(i) = row sum of A s^; terms (t(i), s(i)) and (t(i), t(i)); ph = fma(d(i), p(i), −0) and x(i) = fma(alpha, ph, x(i))
+   * - R
+     - vector
+     - r(i) = fma(−omega, t(i), s(i)), or fma(1, s(i), −0) when omega is taken as zero; term (r^(i), r(i))
+   * - P
+     - vector
+     - u = fma(−omega, v(i), p(i)); p(i) = fma(beta, u, r(i)); banks(i) = fma(d(i), p(i), −0)
+   * - CLOSE
+     - vector
+     - unless omega is taken as zero, sh = fma(d(i), s(i), −0) and x(i) = fma(omega, sh, x(i)); term (r(i), r(i))
+
+The recomputed sh and ph equal the values that the banks held, so x receives exactly the vectors that were multiplied.
+
+Solve sequence
+~~~~~~~~~~~~~~
+
+A START with x0 loaded runs XBANK, RESID and INIT. With ``x0_zero`` it runs INIT alone. The first rho is (r^,r) from INIT. Each iteration then runs:
+
+1. SPMV1. At its end the cluster forms (r,r) and (r^,v). If (r,r) is at most the tolerance, the solve stops as converged. x has then received every update, because SPMV1 adds the pending omega·s^ of the previous iteration. The first SPMV1 of a solve has no pending update and skips it by write enable.
+2. alpha = div(rho, (r^,v)). If (r^,v) is zero or alpha is not finite, the solve stops with an alpha breakdown before S writes anything.
+3. S, then SPMV2. At its end the cluster forms (t,s) and (t,t), and the iteration count rises by one.
+4. If (t,t) is zero or div((t,s), (t,t)) is not finite, omega is taken as zero and an omega breakdown is pending. Taking omega as zero makes r = s and gives x no omega update, so a finite x is never spoiled by an infinite or NaN omega. Otherwise omega = div((t,s), (t,t)), and an abs(omega) below its threshold leaves an omega breakdown pending with that omega in use.
+5. R, which forms the new r and rho_new = (r^,r).
+6. Unless a stop is pending, the cluster tests rho_new: an abs(rho_new) below its threshold or a rho_new that is not finite leaves a rho breakdown pending. Otherwise, an iteration count at the limit leaves the limit stop pending. Otherwise beta = div(mul(rho_new, alpha), mul(rho, omega)), and a beta that is not finite leaves a rho breakdown pending.
+7. With no stop pending, rho takes rho_new, P runs, and the next iteration begins with SPMV1 and its omega update of x.
+8. With a stop pending, CLOSE adds the pending omega·s^ to x and forms (r,r). If that (r,r) is at most the tolerance, the cause is convergence, which outranks every breakdown. Otherwise the pending cause stands.
+
+After the stop, UNLOAD sends x, and the cluster sends SOLUTION and STATUS. A malformed matrix pass ends the solve after that pass with cause 6, without CLOSE. The solution then carries x as it stands.
+
+The tests use the comparisons of IEEE-754: (r,r) at most the tolerance is false for a NaN, and abs(value) below a threshold is false for a NaN, which the finiteness tests catch instead.
+
+Schedule and cycle budget
+-------------------------
+
+Each lane has one SpMV multiply-add unit and ``VECTOR_PIPES`` vector pipes, each a fused multiply-add unit that starts one operation per cycle. In a vector phase the pipes take the elements of each SRAM word in parallel (pipe 0 the even row, pipe 1 the odd one) and work through blocks of eight words. A block runs one operation of the phase on all its words before the next, so the result of one operation is ready when the next needs it. During a matrix pass the pipes do the pass's dot products as row results arrive, and x's update in the remaining cycles, which are plentiful.
+
+.. list-table:: One iteration of the 16,384-nonzero test system, per lane, two pipes
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Step
+     - Cycles
+     - Basis
+   * - SPMV1
+     - 4,096 + about 25
+     - one nonzero a cycle, gather and multiply-add latency
+   * - alpha
+     - about 70
+     - lane sum of 16 accumulators, cluster sum, divide, broadcast
+   * - S
+     - 512
+     - two operations on 512 elements over two pipes
+   * - SPMV2
+     - 4,096 + about 25
+     -
+   * - omega
+     - about 70
+     -
+   * - R
+     - 512
+     -
+   * - beta
+     - about 80
+     -
+   * - P
+     - 768
+     - three operations on 512 elements
+   * - total
+     - about 10,250
+     - limit 10,500
+
+Gather path
+-----------
+
+A lane keeps its gather requests in order. Its oldest request waits at the crossbar until the bank grants it, so requests are granted in order, and responses, which follow a grant by a fixed number of cycles, return in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - lane request register (``gq_``)
+   * - 1
+     - request station at the cluster centre
+   * - 2
+     - bank arbiter grants, the SRAM captures the address
+   * - 3
+     - bank output register (data and requester)
+   * - 4
+     - response station at the cluster centre
+   * - 5
+     - lane response register (``gr_``)
+
+The latency is 5 cycles for every lane and bank without conflicts. The limit is 8.
+
+Reset
+-----
+
+``rst_n`` passes a register at the west edge, a register at the spine centre and a register in each unit or lane, three stages in all, so the whole cluster enters and leaves reset in the same cycle. The minimum reset length is 4 cycles at the pin. The clock-gate wrapper opens its gate while the local reset is asserted, so every register behind a gate sees the reset edge. Only control state is reset. Vector memories and gather banks are not, and no phase reads a word that the solve has not written.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is on a scan chain. Each lane carries four chains and the cluster's own logic four more, balanced by length. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
