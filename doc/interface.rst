@@ -145,7 +145,7 @@ Bits 9:8 of the header select the vector: 0 for b, 1 for x0, 2 for the diagonal 
 START
 ~~~~~
 
-START begins a solve when the cluster holds a valid configuration, b and d are loaded, and x0 is loaded or ``x0_zero`` is set. Otherwise the START is refused: the cluster sends a STATUS packet with cause 7 and no SOLUTION packet, and raises ``tc_done``. A solve consumes b and x0, so each solve needs its own loads of them. The diagonal inverse and the configuration stay valid until reset.
+START begins a solve when the cluster holds a valid configuration, b and d are loaded, and x0 is loaded or ``x0_zero`` is set. Otherwise the START is refused: the cluster sends a STATUS packet with cause 7 and no SOLUTION packet, and raises ``tc_done``. A refused START consumes no vector. A solve consumes b and x0, so each solve needs its own loads of them. The diagonal inverse and the configuration stay valid until reset.
 
 MATRIX
 ~~~~~~
@@ -217,7 +217,7 @@ At the end of a solve the cluster sends SOLUTION and then STATUS. A refused STAR
    * - 255:224
      - Matrix passes consumed by the solve.
 
-Values that the solve never formed read +0. All other bits are zero.
+(r,r) is the latest value formed: from SPMV1 when the solve stops there, from CLOSE otherwise. On an alpha stop, alpha holds the quotient that stopped the solve (+inf for a zero (r^,v) with a nonzero rho). omega reads +0 whenever it was taken as zero, also for a quotient that was not finite. Values that the solve never formed read +0, and a refused START reports +0 in every value field and 0 as the latency. All other bits are zero.
 
 .. list-table:: Stop causes
    :header-rows: 1
@@ -249,7 +249,7 @@ Values that the solve never formed read +0. All other bits are zero.
    * - 0
      - A packet of unknown type. It is discarded up to its last beat.
    * - 1
-     - A LOAD, CONFIG or START of the wrong length.
+     - A LOAD, CONFIG or START of the wrong length. It is discarded.
    * - 2
      - A CONFIG, LOAD or START during a solve. It is discarded.
    * - 3
@@ -268,7 +268,9 @@ Operation and ordering
 
 Outside a solve the cluster takes every packet at the full beat rate. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
 
-During a solve the cluster accepts a header only when it needs its next matrix pass. Between passes ``s_axis_tready`` stays low. A MATRIX header then starts the pass. Any other packet at that point sets error flag 2 and is discarded, and the cluster waits for the next header. Once the stop is decided, MATRIX packets are accepted and discarded again, while SOLUTION and STATUS go out.
+During a solve the cluster accepts a header only when it needs its next matrix pass. Between passes ``s_axis_tready`` stays low. A MATRIX header then starts the pass. Any other known packet at that point sets error flag 2 (an unknown type sets flag 0) and is discarded, and the cluster waits for the next header. Once the stop is decided, MATRIX packets are accepted and discarded again, while SOLUTION and STATUS go out. A packet of another type that arrives then is held until the STATUS beat has gone out, and is taken as outside a solve.
+
+A MATRIX packet longer than configured feeds only the configured beats to the lanes, and the rest is discarded up to ``tlast``. A malformed pass still completes its x update, but its dot products are not formed, and the solve ends with cause 6 after the pass.
 
 Within a pass, the four slots of a beat go to the four lanes together. The cluster takes a beat only when every lane has room for its slot, so a stall in one lane stalls the stream.
 

@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3. Each row names the test or run that covers it. Where a row says *not built yet*, the covering run belongs to a later stage of the flow and has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first iteration reads SRAM words that nothing wrote. x += omega·s^ in the first SPMV1 uses an unwritten s, and from an all-ones start s is NaN, so all of x becomes NaN. With x0 zero, x keeps old data, and no phase writes r^. A bench with zero-filled memories passes while gate-level simulation fails.
+     - high
+     - INIT writes r^, p, p^ and rho, and writes x with zeros when x0 is zero. The first SPMV1 skips its x update by write enable.
+     - bench runs ``workload`` (x0 loaded), ``conflicts`` (x0 zero), ``two_solves``; gate-level runs from random and all-ones starts
+   * - R2
+     - A stop at the beta step sends x without its pending omega·s^, so x and the reported residual disagree. A rho threshold can fire one pass before (r,r) would show convergence.
+     - high
+     - Every stop after an R phase runs CLOSE (x += omega·s^ and (r,r)), and convergence outranks breakdown.
+     - bench cases ``rho_breakdown``, ``iteration_limit``, ``rho_meets_convergence``
+   * - R3
+     - Dot products split by the unit schedule depend on ``VECTOR_PIPES``, so every later bit differs between builds and the model must copy the scheduler.
+     - medium
+     - Terms go to 16 accumulators by element index, shared by all units, summed in a fixed order.
+     - model against RTL bit for bit in every bench run; lane testbench ``tests/lane``
+   * - R4
+     - A zero (r^,v) gives alpha = +inf, and S writes inf into s, the banks and x before omega stops the solve (1,024 blocks of [[1, −3], [1, 1]], b = 1).
+     - medium
+     - The alpha step stops before S on a zero (r^,v) or a non-finite alpha.
+     - bench case ``alpha_zero``
+   * - R5
+     - An exact half step (A = I, d = 1) gives s = 0, t = 0 and omega = 0/0, reported as a breakdown although x = b is exact.
+     - medium
+     - A zero (t,t) takes omega as zero, so r = s, and the closing (r,r) decides.
+     - bench case ``identity``
+   * - R6
+     - A register that only reset sets, behind a clock gate whose enable starts low, keeps its power-up value through reset, so a pass hangs or overruns.
+     - medium
+     - The clock-gate wrapper opens while the local reset is asserted, and the minimum reset length allows for it.
+     - gate-level runs from random starts; bench reset runs at the minimum length
+   * - R7
+     - A registered ready on both sides of a lane interface overwrites a request in flight at the first bank conflict, or halves the gather rate. A registered ``m_axis_tready`` repeats a beat or sends every other cycle.
+     - high
+     - Credits across every lane interface, ``m_axis_tready`` driving the output stage enables directly, ``s_axis_tready`` behind a skid buffer.
+     - bench case ``conflicts`` with backpressure; workload cycle count; port timing at sign-off
+   * - R8
+     - A lane sized at 53% from its first synthesis reads 56% placed and 57 to 61% routed after scan, taps, the tree and repair.
+     - medium
+     - The lane is sized as (SRAM area + 1.25 x synthesized cell area + taps) / 0.53, judged on the routed lane.
+     - the floorplan check script on the placed lane
+   * - R9
+     - Mirrored lanes put pins off the top's tracks, and no origin fixes both M4 and M6.
+     - medium
+     - One pin layer per inner edge (M6 spine side, M5 channel side), lane size and origins chosen so mirrored pins land on tracks.
+     - pin check in the floorplan check script; routing at the top
+   * - R10
+     - Eight 16.72 x 42 um SRAMs with pins on one edge do not fit an L along two outer edges with pins toward the logic.
+     - medium
+     - Upright columns (R0 or MY) along the outer vertical edge with a pin-access gap, no turned macros.
+     - lane floorplan, macro orientation check, global route without overflow
+   * - R11
+     - A gather latency read only from the design's own probe is not measured by a testbench, and a probe that starts one stage late still passes.
+     - medium
+     - The project's crossbar testbench counts the latency for every lane and bank, and the cluster bench checks the probe against the specification.
+     - ``tests/crossbar`` in CI; the cluster bench figure ``gather_latency``
+   * - A1
+     - The NoC output budget of 722 ps leaves about 356 ps for clock insertion, clock-to-output, buffer and wire. If the top's balanced tree inserts 250 ps at the slow corner, about 106 ps remain for the data path.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers, which sign-off reads from the built tree, so the insertion delay is not charged to the data path. The NoC port registers sit at the pins, and their clock arrival must stay within 30 ps of the mean.
+     - not built yet: the cluster clock tree and its sign-off timing
+   * - A2
+     - A reset in the middle of a packet leaves both streams without agreed framing: the cluster may take a nonzero as a header, and a cut SOLUTION never sends ``tlast``.
+     - high
+     - The interface requires the router to close both streams across a reset, and the first input beat after reset is a header.
+     - bench reset run with cut packets in both directions
+   * - A3
+     - An infinite (t,s) and (t,t) give omega = NaN, and CLOSE adds NaN·s^ to a finite x.
+     - high
+     - A non-finite omega is taken as zero, like a zero (t,t): r = s and x gets no omega update, and the omega breakdown is reported.
+     - bench case ``nan_omega``
