@@ -140,7 +140,7 @@ A CONFIG with any other row count, a zero iteration limit or fewer than 512 beat
 LOAD
 ~~~~
 
-Bits 9:8 of the header select the vector: 0 for b, 1 for x0, 2 for the diagonal inverse d. The 256 vector beats follow, and ``tlast`` must be high on the last one and on no other. A load with the value 3 sets error flag 5 and is discarded. A load of any other length sets error flag 1, and the vector counts as not loaded. Words written before the error stay written.
+Bits 9:8 of the header select the vector: 0 for b, 1 for x0, 2 for the diagonal inverse d. The 256 vector beats follow, and ``tlast`` must be high on the last one and on no other. A load with the value 3 sets error flag 5 only and is discarded. A LOAD header clears the vector's loaded flag, and exactly 256 vector beats with ``tlast`` on the last set it again. A load of any other length sets error flag 1 and leaves the vector not loaded. Words written before the error stay written, and beats after the 256th are discarded.
 
 START
 ~~~~~
@@ -261,7 +261,9 @@ At the end of a solve the cluster sends SOLUTION and then STATUS. A refused STAR
 
 The flags collect from one STATUS to the next. They are captured into STATUS at the stop decision and cleared then, so a flag set later appears in the next STATUS.
 
-``tc_done`` rises in the cycle after the STATUS beat is accepted and stays high until the next START is accepted or the cluster is reset. ``tc_brk_irq`` does the same when the cause is 2, 3 or 4.
+``tc_done`` rises in the cycle after the STATUS beat is accepted and stays high until the next START of the right length is accepted, refused or not, or the cluster is reset. ``tc_brk_irq`` does the same when the cause is 2, 3 or 4.
+
+Iterations count at the omega step, so a malformed SPMV2 pass does not count. Passes count every MATRIX packet taken as a pass, malformed ones included.
 
 Operation and ordering
 ----------------------
@@ -270,7 +272,7 @@ Outside a solve the cluster takes every packet at the full beat rate. CONFIG, LO
 
 During a solve the cluster accepts a header only when it needs its next matrix pass. Between passes ``s_axis_tready`` stays low. A MATRIX header then starts the pass. Any other known packet at that point sets error flag 2 (an unknown type sets flag 0) and is discarded, and the cluster waits for the next header. Once the stop is decided, MATRIX packets are accepted and discarded again, while SOLUTION and STATUS go out. A packet of another type that arrives then is held until the STATUS beat has gone out, and is taken as outside a solve.
 
-A MATRIX packet longer than configured feeds only the configured beats to the lanes, and the rest is discarded up to ``tlast``. A malformed pass still completes its x update, but its dot products are not formed, and the solve ends with cause 6 after the pass.
+A MATRIX packet longer than configured feeds only the configured beats to the lanes, with the last of them marked as the end of the pass, and the rest is discarded up to ``tlast``. A MATRIX header that carries ``tlast`` itself gives the lanes one empty beat marked as the end of the pass. A malformed pass still completes its x update, but its dot products are not formed, and the solve ends with cause 6 after the pass.
 
 Within a pass, the four slots of a beat go to the four lanes together. The cluster takes a beat only when every lane has room for its slot, so a stall in one lane stalls the stream.
 
