@@ -38,7 +38,9 @@ Every operation is IEEE-754 binary32 with round to nearest, ties to even. A subn
 
 Every vector operation is one fused multiply-add, fma(a, b, c) = a·b + c with a single rounding. A product alone is mul(a, b) = fma(a, b, −0), and a sum alone is add(a, c) = fma(a, 1, c). Because −0 is the identity of addition for every value, a missing term of a sum is taken as −0 without changing a result. Division is the correctly rounded quotient under the same rules. Negation flips the sign bit and is exact.
 
-The reference model (``model/``) computes these operations with integer arithmetic and reproduces the RTL bit for bit.
+Addition commutes exactly under these rules, so the operand order of a sum is free, and fma(a, b, c) equals fma(b, a, c).
+
+The reference model (``model/``) computes these operations with integer arithmetic and reproduces the RTL bit for bit. The units are ``fp_fma`` (latency 5), ``fp_add`` (latency 3, equal to fma(a, 1, c)) and ``fp_div`` (15 cycles from start to done). A result that rounds up to exactly 2^-126 is normal. An exact zero sum is −0 only when both terms are −0. A comparison with a NaN operand is false.
 
 Summation order
 ~~~~~~~~~~~~~~~
@@ -114,6 +116,8 @@ The tests use the comparisons of IEEE-754: (r,r) at most the tolerance is false 
 Schedule and cycle budget
 -------------------------
 
+The SpMV pipe keeps the eight partial sums of the rows in flight and combines them with three adders, one for each level of the tree. Each level starts at most one add per cycle, and every row leaves three adds after its last entry, so rows of any length, one entry included, flow at one entry per cycle and leave in order. A pass of N entries ends N + 24 cycles after its first slot arrives.
+
 Each lane has one SpMV multiply-add unit and ``VECTOR_PIPES`` vector pipes, each a fused multiply-add unit that starts one operation per cycle. In a vector phase the pipes take the elements of each SRAM word in parallel (pipe 0 the even row, pipe 1 the odd one) and work through blocks of eight words. A block runs one operation of the phase on all its words before the next, so the result of one operation is ready when the next needs it. During a matrix pass the pipes do the pass's dot products as row results arrive, and x's update in the remaining cycles, which are plentiful.
 
 .. list-table:: One iteration of the 16,384-nonzero test system, per lane, two pipes
@@ -124,32 +128,34 @@ Each lane has one SpMV multiply-add unit and ``VECTOR_PIPES`` vector pipes, each
      - Cycles
      - Basis
    * - SPMV1
-     - 4,096 + about 25
-     - one nonzero a cycle, gather and multiply-add latency
+     - 4,152
+     - one nonzero a cycle, then the gather, row-sum and dot-product latency (34 cycles from the last row to the last partial)
    * - alpha
-     - about 70
-     - lane sum of 16 accumulators, cluster sum, divide, broadcast
+     - about 30
+     - cluster sum, divide (15), broadcast
    * - S
-     - 512
+     - 520
      - two operations on 512 elements over two pipes
    * - SPMV2
-     - 4,096 + about 25
+     - 4,153
      -
    * - omega
-     - about 70
+     - about 30
      -
    * - R
-     - 512
-     -
+     - 551
+     - two operations, then the lane sum of 16 accumulators
    * - beta
-     - about 80
-     -
+     - about 35
+     - two products, then a divide
    * - P
-     - 768
+     - 776
      - three operations on 512 elements
    * - total
-     - about 10,250
-     - limit 10,500
+     - 10,251
+     - measured by the bench (run ``test=workload``); the limit is 10,500
+
+``VECTOR_PIPES`` is 2. With one pipe, S, R and P take 1,032, 1,062 and 1,544 cycles, and one iteration needs about 11,950 cycles in the lane alone, which misses both the 10,500-cycle limit and the 12,000 cycles allowed for one pipe. Two pipes cost about 10,000 cells a lane more.
 
 Gather path
 -----------
