@@ -261,14 +261,14 @@ At the end of a solve the cluster sends SOLUTION and then STATUS. A refused STAR
 
 The flags collect from one STATUS to the next. They are captured into STATUS at the stop decision and cleared then, so a flag set later appears in the next STATUS.
 
-``tc_done`` rises in the cycle after the STATUS beat is accepted and stays high until the next START of the right length is accepted, refused or not, or the cluster is reset. ``tc_brk_irq`` does the same when the cause is 2, 3 or 4.
+``tc_done`` rises in the cycle after the STATUS beat is accepted and stays high until the next START of the right length is accepted, refused or not, or the cluster is reset. It falls 5 cycles after that START beat is taken at the port. ``tc_brk_irq`` does the same when the cause is 2, 3 or 4.
 
 Iterations count at the omega step, so a malformed SPMV2 pass does not count. Passes count every MATRIX packet taken as a pass, malformed ones included.
 
 Operation and ordering
 ----------------------
 
-Outside a solve the cluster takes every packet at the full beat rate. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
+Outside a solve the cluster takes every packet at the full beat rate, from 8 cycles after the STATUS beat of the previous solve at the latest. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
 
 During a solve the cluster accepts a header only when it needs its next matrix pass. Between passes ``s_axis_tready`` stays low. A MATRIX header then starts the pass. Any other known packet at that point sets error flag 2 (an unknown type sets flag 0) and is discarded, and the cluster waits for the next header. Once the stop is decided, MATRIX packets are accepted and discarded again, while SOLUTION and STATUS go out. A packet of another type that arrives then is held until the STATUS beat has gone out, and is taken as outside a solve.
 
@@ -283,7 +283,7 @@ A solve ends with SOLUTION and STATUS in that order, with nothing between them. 
 Reset
 -----
 
-``rst_n`` is sampled at the west edge and reaches every register of the cluster and the lanes through a pipeline of three register stages. Hold ``rst_n`` low for at least 4 cycles. While the reset acts, and for one cycle after it ends inside the cluster, ``s_axis_tready`` and ``m_axis_tvalid`` are low, so no port takes or offers a transfer while the logic behind it is in reset. ``tc_done`` and ``tc_brk_irq`` are low after reset.
+``rst_n`` is sampled at the west edge and reaches every register of the cluster and the lanes through a pipeline of three register stages. Hold ``rst_n`` low for at least 4 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the reset acts and for the first 4 cycles after ``rst_n`` rises, so no port takes or offers a transfer while the logic behind it is in reset. A beat offered from the first cycle after the rise is taken in the fifth cycle. ``tc_done`` and ``tc_brk_irq`` are low after reset.
 
 Reset clears the configuration, the loaded flags, the error flags and any solve. It does not clear the vector memories or the gather banks, whose contents are unknown after power-up and are never read before a solve has written them.
 
