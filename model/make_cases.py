@@ -144,6 +144,13 @@ def expect(case, index, cause, iterations=None, passes=None, flags=None):
                              f"expected {wanted}")
 
 
+def check_first_beats(case):
+    # Stop on a matrix whose first two beats share a bank, which would lengthen the latency probe
+    for banks in systems.beat_banks(case.system.packet)[:2]:
+        if len(set(banks)) != len(banks):
+            raise SystemExit(f"{case.name}: the first two matrix beats share a bank ({banks})")
+
+
 def probe(system, x0_zero, limit):
     """Return the trace of a solve without tolerance or thresholds."""
     case = Case("probe", system)
@@ -251,6 +258,43 @@ def nan_omega():
     return case
 
 
+def special_values():
+    system = systems.special_values()
+    case = Case("special_values", system)
+
+    # Stop the first solve after one iteration, with omega taken as zero, so x keeps alpha * ph
+    case.solve(False, 4, 0)
+
+    # Run two full iterations of a second solve, with d kept
+    case.config(False, 2, 0)
+    case.load(cluster.VECTOR_B, system.second_b)
+    case.load(cluster.VECTOR_X0, system.second_x0)
+    case.start()
+    case.stream()
+
+    case.run()
+    expect(case, 0, cluster.OMEGA_BREAKDOWN, 1, 3)
+    expect(case, 1, cluster.ITERATION_LIMIT, 2, 5)
+    trace = case.model.solves[0]["trace"][0]
+    if trace["alpha"] != system.alpha:
+        raise SystemExit("special_values: alpha moved when the probes' d and x0 were chosen")
+    if fp32.is_finite(trace["tt"]):
+        raise SystemExit("special_values: (t,t) does not overflow on the first iteration")
+    print(f"special_values: alpha {system.alpha:08x}, {system.amplified} row sums amplified in x")
+    return case
+
+
+def infinite_entries():
+    case = Case("infinite_entries", systems.infinite_entries())
+    case.solve(False, 4, 0)
+    case.run()
+    expect(case, 0, cluster.ALPHA_BREAKDOWN, 0, 2)
+    record = case.model.solves[0]
+    if record["rho"] != fp32.POSITIVE_INFINITY or record["residual"] != fp32.POSITIVE_INFINITY:
+        raise SystemExit("infinite_entries: rho and (r,r) are not +inf")
+    return case
+
+
 def iteration_limit():
     case = Case("iteration_limit", systems.small(8))
     case.solve(True, 3, f32(1e-12), f32(1e-30), f32(1e-6))
@@ -323,25 +367,29 @@ def packet_errors():
     case.start()
     case.wait()
 
-    # Discard a MATRIX outside a solve, then a CONFIG while a pass is awaited
+    # Discard a MATRIX outside a solve, a CONFIG of two beats, then a CONFIG while a pass is awaited
     case.send()
     case.load(cluster.VECTOR_B, system.b)
     case.load(cluster.VECTOR_X0, system.x0)
+    long_config = cluster.config_beat(True, 1, system.data_beats, f32(1.0), 0, 0)
+    case.packet([(long_config, False), (long_config, True)])
     case.start()
     case.send()
     case.config(True, 1, f32(1e-12))
     case.stream()
 
-    # End a solve on a MATRIX with tlast one beat early
+    # Discard a START of two beats, which leaves tc_done high, then end a solve on a MATRIX with
+    # tlast one beat early
     early = list(system.packet[:-1])
     early[-1] = (early[-1][0], True)
+    case.packet([(cluster.START, False), (cluster.START, True)])
     case.load(cluster.VECTOR_B, system.b)
     case.load(cluster.VECTOR_X0, [fp32.neg(value) for value in system.x0])
     case.start()
     case.packet(early)
     case.wait()
 
-    # End a solve on a MATRIX where lane 2 has 511 row ends
+    # Drop lane 2's last row end
     row_end = 1 << (64 * 2 + 62)
     short_rows = list(system.packet)
     for k in range(len(short_rows) - 1, 0, -1):
@@ -349,6 +397,10 @@ def packet_errors():
         if data & row_end:
             short_rows[k] = (data & ~row_end, last)
             break
+
+    # Discard a LOAD header that ends its packet, then end a solve on a MATRIX where lane 2 has
+    # 511 row ends
+    case.packet([(cluster.LOAD | (cluster.VECTOR_B << 8), True)])
     case.load(cluster.VECTOR_B, system.b)
     case.load(cluster.VECTOR_X0, system.x0)
     case.start()
@@ -357,21 +409,23 @@ def packet_errors():
 
     case.run()
     expect(case, 0, cluster.START_REFUSED, 0, 0, 0b100011)
-    expect(case, 1, cluster.ITERATION_LIMIT, 2, 5, 0b000100)
-    expect(case, 2, cluster.MALFORMED_PASS, 0, 1, 0b001000)
-    expect(case, 3, cluster.MALFORMED_PASS, 0, 1, 0b010000)
+    expect(case, 1, cluster.ITERATION_LIMIT, 2, 5, 0b000110)
+    expect(case, 2, cluster.MALFORMED_PASS, 0, 1, 0b001010)
+    expect(case, 3, cluster.MALFORMED_PASS, 0, 1, 0b010010)
     return case
 
 
 def main():
     builders = [workload, conflicts, alpha_breakdown, half_step, rho_cases, omega_breakdown, nan_omega,
-                iteration_limit, converge_first, converge_at_start, two_solves, packet_errors]
+                iteration_limit, converge_first, converge_at_start, two_solves, packet_errors, special_values,
+                infinite_entries]
     began = time.time()
     for builder in builders:
         started = time.time()
         built = builder()
         cases = built if isinstance(built, list) else [built]
         for case in cases:
+            check_first_beats(case)
             case.write()
             case.report(time.time() - started)
     print(f"wrote cases to {os.path.relpath(CASES, os.getcwd())} in {time.time() - began:.0f} s")

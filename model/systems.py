@@ -280,3 +280,531 @@ def overflow(seed=6, row=700, column=5):
     rows[row] = [(fp32.from_float(10.0), row), (fp32.from_float(2e19), column)]
     b[row] = 0
     return System("overflow", rows, b, [0] * ROWS, [ONE] * ROWS)
+
+
+# Exact FP32 values
+
+INFINITY = fp32.POSITIVE_INFINITY
+NEGATIVE_INFINITY = fp32.SIGN_BIT | fp32.POSITIVE_INFINITY
+NEGATIVE_ZERO = fp32.NEGATIVE_ZERO
+MINUS_ONE = fp32.SIGN_BIT | ONE
+SMALLEST_NORMAL = 0x00800000
+LARGEST_NORMAL = 0x7F7FFFFF
+SMALLEST_SUBNORMAL = 0x00000001
+LARGEST_NEGATIVE_SUBNORMAL = 0x807FFFFF
+
+
+def split(value):
+    """Return (sign, significand, power) with value = significand * 2**power, subnormals as zero."""
+    sign = value >> 31
+    exponent = (value >> 23) & 0xFF
+    if exponent == 0:
+        return sign, 0, 0
+    return sign, (1 << 23) | (value & 0x7FFFFF), exponent - 150
+
+
+def pack(sign, magnitude, power):
+    """Return the pattern of (-1)**sign * magnitude * 2**power, which must be exact and normal."""
+    if magnitude == 0:
+        return sign << 31
+    shift = magnitude.bit_length() - 24
+    if shift > 0:
+        if magnitude & ((1 << shift) - 1):
+            raise ValueError(f"{magnitude:#x} needs more than 24 bits")
+        magnitude >>= shift
+    else:
+        magnitude <<= -shift
+    biased = power + shift + 150
+    if not 1 <= biased <= 254:
+        raise ValueError(f"{magnitude:#x} * 2**{power + shift} is not a normal FP32 value")
+    return (sign << 31) | (biased << 23) | (magnitude & 0x7FFFFF)
+
+
+def power_of_two(power, sign=0):
+    return pack(sign, 1, power)
+
+
+def window_top(a, b, c):
+    """Return the highest set bit of a*b + c before rounding, counted from the lowest bit of the product.
+
+    This is the position of the leading one in the sum of fp_fma, whose window holds the product
+    of the significands in bits 47 to 0.
+    """
+    sign_a, significand_a, power_a = split(a)
+    sign_b, significand_b, power_b = split(b)
+    sign_c, significand_c, power_c = split(c)
+    unit = power_a + power_b
+    if power_c >= unit:
+        addend = significand_c << (power_c - unit)
+    elif significand_c & ((1 << (unit - power_c)) - 1):
+        raise ValueError("the addend has bits below the product")
+    else:
+        addend = significand_c >> (unit - power_c)
+    product = significand_a * significand_b
+    total = (-product if sign_a ^ sign_b else product) + (-addend if sign_c else addend)
+    return abs(total).bit_length() - 1
+
+
+def cancelling_terms(factor, top, larger, rng):
+    """Return (significand, addend) so that |factor * significand + addend| has its highest bit at top.
+
+    The addend is an integer with at most 24 significant bits, in units of the product's lowest bit,
+    and of the opposite sign to the product where the two cancel. With larger set, the addend
+    outweighs the product. Return None where the factor's trailing zeros put the top out of reach.
+    """
+    low_size = 1 << 24
+
+    # Cancel the upper product bits, leaving a chosen remainder below bit 24
+    if top <= 23:
+        zeros = (factor & -factor).bit_length() - 1
+        if top < zeros:
+            return None
+        width = 24 - zeros
+        inverse_factor = pow(factor >> zeros, -1, 1 << width)
+        for _ in range(200):
+            remainder = rng.randrange(1 << (top - zeros), 1 << (top - zeros + 1))
+            residue = (-remainder if larger else remainder) % (1 << width)
+            base = (inverse_factor * residue) % (1 << width)
+            first = -(-((1 << 23) - base) // (1 << width))
+            last = ((1 << 24) - 1 - base) // (1 << width)
+            if first > last:
+                continue
+            significand = base + (1 << width) * rng.randint(first, last)
+            product = factor * significand
+            if larger:
+                return significand, -(product + (-product) % low_size)
+            return significand, -(product - product % low_size)
+        return None
+
+    # Cancel above the top bit, keeping the product's own lower bits
+    significand = rng.randrange(1 << 23, 1 << 24)
+    product = factor * significand
+    if top <= 47:
+        if top >= 46:
+            for _ in range(200):
+                significand = rng.randrange(1 << 23, 1 << 24)
+                product = factor * significand
+                if product.bit_length() - 1 == top:
+                    return significand, -(product % (1 << 20))
+            return None
+        if larger and top >= 25:
+            remainder = (1 << top) + (-product) % (1 << top)
+            return significand, -(product + remainder)
+        remainder = (1 << top) + product % (1 << top)
+        return significand, -(product - remainder)
+
+    # Place an addend above the product
+    if larger and top <= 72:
+        return significand, -(1 << (top + 1))
+    return significand, 1 << top
+
+
+def cancelling_operands(fixed, top, larger, power, sign, rng):
+    """Return (operand, addend) patterns so that fma(fixed, operand, addend) has its leading one at top."""
+    fixed_sign, fixed_significand, fixed_power = split(fixed)
+
+    # Take the other order of magnitudes where the one asked for is out of reach
+    terms = cancelling_terms(fixed_significand, top, larger, rng)
+    if terms is None:
+        terms = cancelling_terms(fixed_significand, top, not larger, rng)
+    if terms is None:
+        return None
+    significand, addend = terms
+    operand = pack(sign, significand, power)
+    product_sign = fixed_sign ^ sign
+    addend_sign = product_sign if addend > 0 else 1 - product_sign
+    addend_value = pack(addend_sign, abs(addend), fixed_power + power)
+    if window_top(fixed, operand, addend_value) != top:
+        raise ValueError(f"cancelling operands miss bit {top}")
+    return operand, addend_value
+
+
+def amplifier(alpha, operand):
+    """Return x0 so that fma(alpha, operand, x0) keeps only the low 24 bits of the exact product.
+
+    Every bit of the operand then shows in the result. Return -0 where the product is zero,
+    infinite or so small that its low part could be flushed.
+    """
+    alpha_sign, alpha_significand, alpha_power = split(alpha)
+    sign, significand, power = split(operand)
+    unit = alpha_power + power
+    if significand == 0 or not fp32.is_finite(operand) or unit < -126:
+        return NEGATIVE_ZERO
+    product = alpha_significand * significand
+    low = product % (1 << 24)
+    x0 = pack(1 - (alpha_sign ^ sign), product - low, unit)
+    if fp32.fma(alpha, operand, x0) != (pack(alpha_sign ^ sign, low, unit) if low else 0):
+        raise ValueError("amplifier does not cancel exactly")
+    return x0
+
+
+def just_below_normal(start):
+    """Return significands (f, y) from f = start up whose exact product lies just below 2**47.
+
+    Placed as f * 2**p times y * 2**(-173 - p), the product is below 2**-126 and rounds up to it.
+    """
+    for factor in range(start, 1 << 24):
+        other = ((1 << 47) - 1) // factor
+        if other >= 1 << 23 and factor * other > (1 << 47) - (1 << 22):
+            return factor, other
+    raise ValueError("no product rounds up to the smallest normal")
+
+
+# Probe systems
+
+BODY_ROWS = 32
+ONE_ROW = 0
+MINUS_ONE_ROW = 1
+FACTOR_ROWS = list(range(2, 10))
+TINY_ROW = 10
+TINY_ODD_ROW = 11
+UNIT_ROW = 12
+INFINITE_ROW = 13
+HUGE_ROW = 14
+
+
+def body(rng, special_x0, plain):
+    """Return rows, b, x0 and d of the first BODY_ROWS rows of every lane, diagonal first.
+
+    special_x0 maps lane rows to x0 values. Off-diagonal entries read only the lane rows in plain.
+    """
+    rows = {}
+    b = {}
+    x0 = {}
+    d = {}
+    for lane in range(LANES):
+        for index in range(BODY_ROWS):
+            row = lane * LANE_ROWS + index
+            diagonal = ONE if index == UNIT_ROW else fp32.from_float(rng.uniform(2.0, 3.0))
+            entries = [(diagonal, row)]
+
+            # Keep row 0 to one entry, so the first two beats gather from the lane's own block
+            if index != 0 and index != UNIT_ROW:
+                other_lane = (lane + 1 + rng.randrange(LANES - 1)) % LANES
+                column = other_lane * LANE_ROWS + rng.choice(plain)
+                entries.append((fp32.from_float(rng.uniform(-1.0, 1.0)), column))
+            rows[row] = entries
+            d[row] = inverse(diagonal)
+            b[row] = fp32.from_float(rng.uniform(-1.0, 1.0))
+            x0[row] = special_x0.get(index, fp32.from_float(rng.uniform(-0.5, 0.5)))
+    return rows, b, x0, d
+
+
+def first_alpha(system):
+    """Return alpha of the first iteration of a solve from x0, from the model."""
+    lines = [(cluster.COMMAND_LAST, cluster.config_beat(False, 1, system.data_beats, 0, 0, 0))]
+    for select, vector in [(cluster.VECTOR_B, system.b), (cluster.VECTOR_X0, system.x0),
+                           (cluster.VECTOR_D, system.d)]:
+        for data, last in cluster.load_packet(select, vector):
+            lines.append((cluster.COMMAND_LAST if last else cluster.COMMAND_BEAT, data))
+    lines += [(cluster.COMMAND_LAST, cluster.START), (cluster.COMMAND_STREAM_MATRIX, 0), (cluster.COMMAND_END, 0)]
+    model = cluster.run_stream(lines, system.packet)
+    return model.solves[0]["trace"][0]["alpha"]
+
+
+def rounding_operands(shift, pattern, subtract, rng):
+    """Return (large, small) addends whose sum rounds on a single low bit of the smaller one.
+
+    The smaller operand's lowest set bit lands at shift - 1 below the larger one's last bit (a tie)
+    or, with pattern 'sticky', two places further down under a set round bit. The larger operand
+    is chosen so that losing or gaining that bit changes the rounded sum.
+    """
+    if pattern == "tie":
+        distance = shift + 1
+        small = (rng.getrandbits(24) | (1 << 23)) & ~((1 << shift) - 1) | (1 << shift)
+        changed = None
+    else:
+        distance = shift + 3
+        small = (rng.getrandbits(24) | (1 << 23)) & ~((1 << (shift + 2)) - 1) | (1 << (shift + 2)) | (1 << shift)
+        changed = small & ~(1 << shift)
+    large_sign = rng.randrange(2)
+    small_sign = large_sign ^ (1 if subtract else 0)
+
+    # Keep the sum in the larger operand's binade, so the rounding position stays put
+    if subtract:
+        lowest, highest = (1 << 23) + (small >> distance) + 1, (1 << 24) - 1
+    else:
+        lowest, highest = 1 << 23, (1 << 24) - 2 - (small >> distance)
+    for _ in range(50):
+        large = rng.randint(lowest, highest)
+        large_value = pack(large_sign, large, -43)
+        small_value = pack(small_sign, small, -43 - distance)
+        result = fp32.add(large_value, small_value)
+
+        # Form the sum with the sticky bit flipped
+        total = (large << distance) * (-1 if large_sign else 1)
+        if changed is None:
+            total_changed = total + (-small if small_sign else small)
+            flipped = fp32._round_pack(1 if total_changed < 0 else 0, abs(total_changed), -43 - distance, True)
+        else:
+            total_changed = total + (-changed if small_sign else changed)
+            flipped = fp32._round_pack(1 if total_changed < 0 else 0, abs(total_changed), -43 - distance)
+        if flipped != result:
+            return large_value, small_value
+    raise ValueError("no larger operand exposes the sticky bit")
+
+
+def special_values(seed=13):
+    """Return a system of probe rows for the special cases of the FP units, with b and x0 of a second solve.
+
+    Only the columns of the first 32 rows of each lane are read. A probe row's own d and x0 so
+    reach nothing but its own x. Probes of one zero entry keep r = b and drive the vector pipes
+    through d and x0. The others drive the SpMV pipe, and their x0 cancels the high part of
+    alpha * ph, so that every bit of the row sum shows in the solution.
+    """
+    rng = random.Random(seed)
+    factors = [pack(0, rng.randrange(1 << 23, 1 << 24) | 1, -23) for _ in FACTOR_ROWS]
+    tiny_factor, tiny_other = just_below_normal(0xAAAAAB)
+    special_x0 = {ONE_ROW: ONE, MINUS_ONE_ROW: MINUS_ONE, TINY_ROW: power_of_two(-60),
+                  TINY_ODD_ROW: pack(0, tiny_factor, -83), UNIT_ROW: 0}
+    special_x0.update(zip(FACTOR_ROWS, factors))
+    plain = list(range(15, BODY_ROWS))
+    body_rows, body_b, body_x0, body_d = body(rng, special_x0, plain)
+    small_b = power_of_two(-12)
+
+    # Choose a d and b whose product rounds up to the smallest normal
+    round_factor, round_other = just_below_normal(0xC00001)
+    round_d = pack(0, round_factor, -149)
+    round_b = pack(0, round_other, -24)
+
+    # Special operands of the vector pipes: d, b, x0 of the first solve, x0 of the second, and
+    # the lane row whose x0 sets the sign of the zero row sum
+    operand_cases = [
+        (INFINITY, small_b, 0, ONE, ONE_ROW),
+        (NEGATIVE_INFINITY, small_b, ONE, NEGATIVE_ZERO, ONE_ROW),
+        (INFINITY, 0, 0, SMALLEST_SUBNORMAL, ONE_ROW),
+        (INFINITY, small_b, NEGATIVE_INFINITY, INFINITY, ONE_ROW),
+        (fp32.QUIET_NAN, small_b, ONE, 0, ONE_ROW),
+        (0x7F800001, small_b, ONE, MINUS_ONE, ONE_ROW),
+        (0, small_b, LARGEST_NEGATIVE_SUBNORMAL, NEGATIVE_ZERO, ONE_ROW),
+        (NEGATIVE_ZERO, small_b, LARGEST_NEGATIVE_SUBNORMAL, 0, ONE_ROW),
+        (0, small_b, SMALLEST_SUBNORMAL, LARGEST_NEGATIVE_SUBNORMAL, ONE_ROW),
+        (SMALLEST_SUBNORMAL, small_b, NEGATIVE_ZERO, SMALLEST_SUBNORMAL, ONE_ROW),
+        (LARGEST_NEGATIVE_SUBNORMAL, fp32.neg(small_b), LARGEST_NEGATIVE_SUBNORMAL, 0, ONE_ROW),
+        (power_of_two(-100), small_b, LARGEST_NEGATIVE_SUBNORMAL, SMALLEST_SUBNORMAL, ONE_ROW),
+        (power_of_two(-100), small_b, SMALLEST_SUBNORMAL, LARGEST_NEGATIVE_SUBNORMAL, ONE_ROW),
+        (power_of_two(-100), power_of_two(-30), NEGATIVE_ZERO, 0, ONE_ROW),
+        (SMALLEST_NORMAL, power_of_two(-1), NEGATIVE_ZERO, SMALLEST_NORMAL, ONE_ROW),
+        (round_d, round_b, NEGATIVE_ZERO, 0, ONE_ROW),
+        (pack(0, 3, 126), power_of_two(1), 0, NEGATIVE_ZERO, ONE_ROW),
+        (ONE, small_b, INFINITY, fp32.QUIET_NAN, ONE_ROW),
+        (ONE, small_b, 0x7FC00001, NEGATIVE_INFINITY, ONE_ROW),
+        (power_of_two(120), small_b, LARGEST_NORMAL, fp32.neg(LARGEST_NORMAL), ONE_ROW),
+        (power_of_two(120), small_b, fp32.neg(LARGEST_NORMAL), LARGEST_NORMAL, ONE_ROW),
+        (ONE, LARGEST_NEGATIVE_SUBNORMAL, NEGATIVE_ZERO, NEGATIVE_ZERO, ONE_ROW),
+        (ONE, SMALLEST_SUBNORMAL, NEGATIVE_ZERO, NEGATIVE_ZERO, ONE_ROW),
+        (ONE, NEGATIVE_ZERO, NEGATIVE_ZERO, 0, MINUS_ONE_ROW),
+        (ONE, 0, NEGATIVE_ZERO, NEGATIVE_ZERO, ONE_ROW),
+        (ONE, NEGATIVE_ZERO, NEGATIVE_ZERO, NEGATIVE_ZERO, ONE_ROW),
+        (LARGEST_NORMAL, small_b, NEGATIVE_ZERO, ONE, ONE_ROW),
+    ]
+
+    rows = [None] * ROWS
+    b = [0] * ROWS
+    x0 = [0] * ROWS
+    d = [ONE] * ROWS
+    second_x0 = [0] * ROWS
+    leading_probes = []
+    amplified = []
+    for row, entries in body_rows.items():
+        rows[row] = entries
+        b[row] = body_b[row]
+        x0[row] = body_x0[row]
+        d[row] = body_d[row]
+        second_x0[row] = body_x0[row]
+
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+        one = base + ONE_ROW
+        probes = {0: [], 1: []}
+
+        # Leading-one probes of x += alpha * ph, both pipes
+        for parity in (0, 1):
+            for top in range(74):
+                probes[parity].append(("leading", top, top % 2 == 1))
+            for top in range(8):
+                probes[parity].append(("leading", top, top % 2 == 0))
+            for case in operand_cases:
+                probes[parity].append(("operand",) + case)
+
+        # Probes of the SpMV multiply-add and of the three adders of the row sum
+        passes = []
+        for top in range(74):
+            passes.append(("spmv", top, top % 2 == 1))
+        for shift in range(24):
+            for pattern in ("tie", "sticky"):
+                for small_first in (True, False):
+                    passes.append(("add", 1, shift, pattern if shift < 22 else "tie", small_first))
+        for level in (2, 3):
+            for shift in range(24):
+                pattern = "tie" if shift % 2 == 0 or shift >= 22 else "sticky"
+                passes.append(("add", level, shift, pattern, (shift // 2) % 2 == 0))
+        for leading in range(1, 24):
+            passes.append(("cancel", leading))
+        passes.append(("cancel", 24))
+        passes += [("zero", value) for value in
+                   [(SMALLEST_SUBNORMAL, ONE_ROW), (LARGEST_NEGATIVE_SUBNORMAL, ONE_ROW), (0, MINUS_ONE_ROW),
+                    (power_of_two(-70), TINY_ROW), (power_of_two(-70, 1), TINY_ROW)]]
+        passes += [("sum", pair) for pair in
+                   [(pack(0, 3, -127), fp32.neg(SMALLEST_NORMAL)), (SMALLEST_NORMAL, SMALLEST_NORMAL),
+                    (fp32.neg(SMALLEST_NORMAL), pack(1, 3, -127)), (NEGATIVE_ZERO, NEGATIVE_ZERO),
+                    (0, NEGATIVE_ZERO), (ONE, MINUS_ONE)]]
+        passes += [("rounds_to_normal",), ("exact_zero",)]
+        if lane == 1:
+            passes.append(("coupling",))
+
+        # Lay the probes out on the lane rows, zero-entry probes on their pipe's parity
+        free = list(range(BODY_ROWS, LANE_ROWS))
+        for index in free:
+            row = base + index
+            if probes[index % 2]:
+                kind = probes[index % 2].pop(0)
+            elif passes:
+                kind = passes.pop(0)
+            else:
+                kind = ("random",)
+            second_x0[row] = fp32.from_float(rng.uniform(-1.0, 1.0) * 2.0 ** -8)
+
+            # One zero entry, r = b
+            if kind[0] in ("leading", "operand"):
+                if kind[0] == "leading":
+                    sign = rng.randrange(2)
+                    rows[row] = [(0, one)]
+                    b[row] = power_of_two(-12, sign)
+                    leading_probes.append((row, kind[1], kind[2], sign))
+                else:
+                    _, d[row], b[row], x0[row], second_x0[row], source = kind
+                    rows[row] = [(0, base + source)]
+                continue
+
+            # Row sums from x0, with r = -v
+            b[row] = NEGATIVE_ZERO
+            amplified.append(row)
+            if kind[0] == "spmv":
+                top, larger = kind[1], kind[2]
+                factor_row = FACTOR_ROWS[top % len(FACTOR_ROWS)]
+                unit = -60 - top if top <= 47 else -107
+                operands = cancelling_operands(factors[top % len(FACTOR_ROWS)], top, larger, unit + 23,
+                                               rng.randrange(2), rng)
+                if operands is None:
+                    raise ValueError(f"factor with trailing zeros misses SpMV bit {top}")
+                value, addend = operands
+                rows[row] = [(addend, one)] + [(NEGATIVE_ZERO, one)] * 7 + [(value, base + factor_row)]
+            elif kind[0] == "add":
+                _, level, shift, pattern, small_first = kind
+                large, small = rounding_operands(shift, pattern, shift % 2 == 1, rng)
+                first, second = (small, large) if small_first else (large, small)
+                fillers = [(NEGATIVE_ZERO, one)] * (2 ** (level - 1) - 1)
+                rows[row] = [(first, one)] + fillers + [(second, one)]
+            elif kind[0] == "cancel":
+                leading = kind[1]
+                large = rng.getrandbits(24) | (1 << 23)
+                difference = (1 << (23 - leading)) | rng.getrandbits(23 - leading) if leading < 24 else 0
+                while large - difference < (1 << 23):
+                    large = rng.getrandbits(24) | (1 << 23)
+                sign = rng.randrange(2)
+                rows[row] = [(pack(sign, large, -43), one), (pack(1 - sign, large - difference, -43), one)]
+            elif kind[0] == "zero":
+                value, source = kind[1]
+                rows[row] = [(value, base + source)]
+            elif kind[0] == "sum":
+                first, second = kind[1]
+                rows[row] = [(first, one), (second, one)]
+            elif kind[0] == "rounds_to_normal":
+                rows[row] = [(pack(0, tiny_other, -90), base + TINY_ODD_ROW)]
+            elif kind[0] == "exact_zero":
+                factor_row = base + FACTOR_ROWS[0]
+                rows[row] = [(fp32.neg(x0[factor_row]), one)] + [(NEGATIVE_ZERO, one)] * 7 + [(ONE, factor_row)]
+            elif kind[0] == "coupling":
+                # Overflow (t,t) and (t,s) on the first iteration, so omega is taken as zero
+                rows[row] = [(fp32.from_float(1e25), base + UNIT_ROW)]
+                b[row] = 0
+                amplified.remove(row)
+            else:
+                entries = []
+                for _ in range(rng.randrange(3, 10)):
+                    column = base + rng.choice([ONE_ROW, MINUS_ONE_ROW] + FACTOR_ROWS + plain)
+                    value = pack(rng.randrange(2), rng.getrandbits(24) | (1 << 23), rng.randrange(-48, -38))
+                    entries.append((value, column))
+                rows[row] = entries
+        if probes[0] or probes[1] or passes:
+            raise ValueError(f"lane {lane} has no room for every probe")
+
+    # Drive the first solve's coupling from lane 1's unit row
+    b[LANE_ROWS + UNIT_ROW] = ONE
+    second_b = list(b)
+    second_b[LANE_ROWS + UNIT_ROW] = 0
+    system = System("special_values", rows, b, x0, d)
+
+    # Choose d and x0 of the leading-one probes from alpha, which they do not change
+    alpha = first_alpha(system)
+    for row, top, larger, sign in leading_probes:
+        operands = cancelling_operands(alpha, top, larger, -33, sign, rng)
+        if operands is None:
+            raise ValueError(f"alpha {alpha:08x} has trailing zeros that miss bit {top}")
+        ph, addend = operands
+        d[row] = pack(0, split(ph)[1], -21)
+        if fp32.mul(d[row], b[row]) != ph:
+            raise ValueError("ph of a leading-one probe is not exact")
+        x0[row] = addend
+
+    # Cancel the high part of alpha * ph on the SpMV probes
+    for row in amplified:
+        v = cluster.row_sum(rows[row], x0)
+        ph = fp32.mul(d[row], fp32.fma(MINUS_ONE, v, b[row]))
+        x0[row] = amplifier(alpha, ph)
+
+    system = System("special_values", rows, b, x0, d)
+    system.second_b = second_b
+    system.second_x0 = second_x0
+    system.alpha = alpha
+    system.amplified = sum(1 for row in amplified if x0[row] != NEGATIVE_ZERO)
+    return system
+
+
+def infinite_entries(seed=14):
+    """Return a system whose probe rows give infinite row sums from x0 through every unit of the SpMV pipe."""
+    rng = random.Random(seed)
+    special_x0 = {ONE_ROW: ONE, MINUS_ONE_ROW: MINUS_ONE, INFINITE_ROW: INFINITY, HUGE_ROW: power_of_two(100)}
+    plain = list(range(15, BODY_ROWS))
+    body_rows, body_b, body_x0, body_d = body(rng, special_x0, plain)
+    rows = [None] * ROWS
+    b = random_vector(rng, -1.0, 1.0)
+    x0 = random_vector(rng, -0.5, 0.5)
+    d = [ONE] * ROWS
+    for row, entries in body_rows.items():
+        rows[row] = entries
+        b[row] = body_b[row]
+        x0[row] = body_x0[row]
+        d[row] = body_d[row]
+
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+        one = base + ONE_ROW
+        fillers = [(NEGATIVE_ZERO, one)] * 7
+        probes = [
+            [(INFINITY, one)],
+            [(NEGATIVE_INFINITY, one)],
+            [(fp32.from_float(2.0), base + INFINITE_ROW)],
+            [(fp32.from_float(-3.0), base + INFINITE_ROW)],
+            [(INFINITY, one), (fp32.from_float(1e30), one)],
+            [(INFINITY, one), (INFINITY, one)],
+            [(power_of_two(100), base + HUGE_ROW)],
+            [(LARGEST_NORMAL, one), (LARGEST_NORMAL, one)],
+            [(INFINITY, one)] + fillers + [(fp32.from_float(5.0), one)],
+            [(fp32.from_float(5.0), one)] + fillers + [(INFINITY, one)],
+            [(INFINITY, one), (NEGATIVE_ZERO, one), (INFINITY, one)],
+            [(ONE, one)] + fillers[:3] + [(NEGATIVE_INFINITY, one)],
+            [(NEGATIVE_INFINITY, base + MINUS_ONE_ROW)],
+        ]
+
+        # Fill the other rows with plain diagonal rows
+        for index in range(BODY_ROWS, LANE_ROWS):
+            row = base + index
+            if index - BODY_ROWS < len(probes):
+                rows[row] = probes[index - BODY_ROWS]
+            else:
+                diagonal = fp32.from_float(rng.uniform(2.0, 3.0))
+                rows[row] = [(diagonal, row)]
+                d[row] = inverse(diagonal)
+    return System("infinite_entries", rows, b, x0, d)
