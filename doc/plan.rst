@@ -186,7 +186,7 @@ The latency is 5 cycles for every lane and bank without conflicts. The limit is 
 Reset
 -----
 
-``rst_n`` passes a register at the west edge, a register at the spine centre and a register in each unit or lane, three stages in all, so the whole cluster enters and leaves reset in the same cycle. The minimum reset length is 4 cycles at the pin. The clock-gate wrapper opens its gate while the local reset is asserted, so every register behind a gate sees the reset edge. Only control state is reset. Vector memories and gather banks are not, and no phase reads a word that the solve has not written.
+``rst_n`` passes a register at the west edge, a register at the spine centre and a register in each unit or lane, three stages in all, so the whole cluster enters and leaves reset in the same cycle. The minimum reset length is 4 cycles at the pin. The clock-gate wrapper opens its gate while the local reset is asserted, so every register behind a gate sees the reset edge. This matters for control registers only, because a data register behind a gate is always written before it is read. Only control state is reset. Vector memories and gather banks are not, and no phase reads a word that the solve has not written.
 
 Scan and clock gating
 ---------------------
