@@ -229,11 +229,17 @@ module noc_tx (
       out_valid <= local_rst_n & (load | (out_valid & ~m_axis_tready));
   end
 
+  // Reset tlast too, so that no control output is unknown after reset
   always @(posedge clk) begin
-    if (load) begin
+    if (!local_rst_n)
+      out_last <= 1'b0;
+    else if (load)
       out_last <= next_last;
+  end
+
+  always @(posedge clk) begin
+    if (load)
       out_status <= state == STATUS;
-    end
   end
 
   assign m_axis_tvalid = out_valid;
