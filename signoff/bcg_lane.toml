@@ -10,6 +10,7 @@ gds = "build/bcg_lane/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bcg_lane.func.sdc"]
+vars = { scan_held = "1" }
 
 [[mode]]
 name = "shift"
@@ -26,7 +27,7 @@ load_ff = 3.0
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 

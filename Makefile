@@ -1,0 +1,98 @@
+# Culcairn-BCG build
+
+SHELL := /bin/bash
+
+openroad := openroad -no_init -threads 4 -exit
+
+.PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
+	lane-check ci-lane ci clean-lane
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
+# a stage reruns when the content of its inputs changes and not when their dates do.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(basename $(notdir $(1))) changed"; fi
+endef
+
+# Run one stage, timed, with its log
+# The old output goes first, so a failed stage leaves nothing that looks current.
+define run_stage
+	@mkdir -p $(dir $(2))logs
+	rm -f $(2)
+	$(3) /usr/bin/time -f '$(1) %e s %M kB' -o $(dir $(2))logs/$(1).time $(4) > $(dir $(2))logs/$(1).log 2>&1 \
+	    || { tail -20 $(dir $(2))logs/$(1).log; exit 1; }
+	@cat $(dir $(2))logs/$(1).time
+endef
+
+# Lane
+lane_dir := build/bcg_lane
+lane_env := DESIGN=bcg_lane OUT_DIR=$(lane_dir)
+lane_common := flow/platform.tcl flow/load.tcl flow/bcg_lane/settings.tcl
+
+# Synthesis reads every RTL file and keeps what the lane instantiates
+lane_rtl := $(sort $(wildcard rtl/*.v))
+
+lane-synth: $(lane_dir)/1_synth.v
+lane-floorplan: $(lane_dir)/2_floorplan.odb
+lane-pdn: $(lane_dir)/3_pdn.odb
+lane-pins: $(lane_dir)/4_pins.odb
+lane-global-place: $(lane_dir)/5_global_place.odb
+lane-place: $(lane_dir)/6_place.odb
+
+$(lane_dir)/stamps/synth: FORCE
+	$(call content_stamp,$@,$(lane_rtl) flow/synth.tcl flow/platform.tcl flow/bcg_lane/settings.tcl)
+
+$(lane_dir)/1_synth.v: $(lane_dir)/stamps/synth
+	$(call run_stage,synth,$@,$(lane_env) RTL_FILES="$(lane_rtl)",yosys -c flow/synth.tcl)
+
+$(lane_dir)/stamps/floorplan: $(lane_dir)/1_synth.v FORCE
+	$(call content_stamp,$@,$< flow/floorplan.tcl flow/bcg_lane/macros.tcl flow/scan_swap.tcl \
+	    constraints/bcg_lane.func.sdc $(lane_common))
+
+$(lane_dir)/2_floorplan.odb: $(lane_dir)/stamps/floorplan
+	$(call run_stage,floorplan,$@,$(lane_env),$(openroad) flow/floorplan.tcl)
+
+$(lane_dir)/stamps/pdn: $(lane_dir)/2_floorplan.odb FORCE
+	$(call content_stamp,$@,$< flow/pdn.tcl flow/bcg_lane/pdn.tcl $(lane_common))
+
+$(lane_dir)/3_pdn.odb: $(lane_dir)/stamps/pdn
+	$(call run_stage,pdn,$@,$(lane_env),$(openroad) flow/pdn.tcl)
+
+$(lane_dir)/stamps/pins: $(lane_dir)/3_pdn.odb FORCE
+	$(call content_stamp,$@,$< flow/pins.tcl flow/bcg_lane/pins.tcl $(lane_common))
+
+$(lane_dir)/4_pins.odb: $(lane_dir)/stamps/pins
+	$(call run_stage,pins,$@,$(lane_env),$(openroad) flow/pins.tcl)
+
+$(lane_dir)/stamps/global_place: $(lane_dir)/4_pins.odb FORCE
+	$(call content_stamp,$@,$< flow/global_place.tcl flow/scan_stitch.tcl \
+	    constraints/bcg_lane.func.sdc $(lane_common))
+
+$(lane_dir)/5_global_place.odb: $(lane_dir)/stamps/global_place
+	$(call run_stage,global_place,$@,$(lane_env),$(openroad) flow/global_place.tcl)
+
+$(lane_dir)/stamps/place: $(lane_dir)/5_global_place.odb FORCE
+	$(call content_stamp,$@,$< flow/place.tcl flow/cell_report.tcl \
+	    constraints/bcg_lane.func.sdc $(lane_common))
+
+$(lane_dir)/6_place.odb: $(lane_dir)/stamps/place
+	$(call run_stage,place,$@,$(lane_env),$(openroad) flow/place.tcl)
+
+# Floorplan and scan targets on the placed lane
+lane-check: $(lane_dir)/6_place.odb
+	$(lane_env) CHECK_DB=$< $(openroad) flow/bcg_lane/check_floorplan.tcl
+
+# Lane through global placement, with the flow's own checks
+ci-lane: $(lane_dir)/5_global_place.odb
+	for mode in func shift; do MODE=$$mode $(lane_env) CHECK_DB=$< $(openroad) flow/ci_check.tcl || exit 1; done
+	$(lane_env) CHECK_DB=$< $(openroad) flow/bcg_lane/check_floorplan.tcl
+
+ci: ci-lane
+
+clean-lane:
+	rm -rf $(lane_dir)
+
+# Cluster
+-include flow/bcg_cluster/rules.mk

@@ -1,0 +1,205 @@
+# Cluster lane and bank placement
+
+# Lane corners and orientations
+# One abstract serves all four corners. The south-west copy stands as drawn and the others are
+# its mirror images, so each copy turns its inner corner, where its ports are, to the centre.
+set lane_corners {
+    u_lane0 {west south R0}
+    u_lane1 {west north MX}
+    u_lane2 {east south MY}
+    u_lane3 {east north R180}
+}
+
+# List the track positions of a layer across its routing direction
+proc track_positions {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [$grid getGridY]
+    }
+    return [$grid getGridX]
+}
+
+# Count the signal pins of an instance that miss a track of their layer
+proc pins_off_track {inst} {
+    set off 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set layer_name [$layer getName]
+                if {![info exists ::on_track($layer_name)]} {
+                    foreach position [track_positions $layer_name] {
+                        set ::on_track($layer_name,$position) 1
+                    }
+                    set ::on_track($layer_name) 1
+                }
+            }
+        }
+        set box [$iterm getBBox]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            if {![info exists ::on_track([$layer getName],$centre)]} {
+                incr off
+            }
+        }
+    }
+    return $off
+}
+
+# Place the lanes in the corners of the core
+# Each copy moves inwards to the nearest whole M5 pitch across and M6 pitch up, which keeps
+# every pin of every orientation on a track.
+set lane_master [[ord::get_db] findMaster bcg_lane]
+set lane_width [$lane_master getWidth]
+set lane_height [$lane_master getHeight]
+set core [$block getCoreArea]
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set m6_pitch [[[ord::get_db_tech] findLayer M6] getPitch]
+foreach {name place} $lane_corners {
+    lassign $place column row orientation
+    if {$column eq "west"} {
+        set x [expr {(([$core xMin] + $m5_pitch - 1) / $m5_pitch) * $m5_pitch}]
+    } else {
+        set x [expr {(([$core xMax] - $lane_width) / $m5_pitch) * $m5_pitch}]
+    }
+    if {$row eq "south"} {
+        set y [expr {(([$core yMin] + $m6_pitch - 1) / $m6_pitch) * $m6_pitch}]
+    } else {
+        set y [expr {(([$core yMax] - $lane_height) / $m6_pitch) * $m6_pitch}]
+    }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+
+    # Stop if a mirrored copy puts a pin between tracks
+    set off [pins_off_track $inst]
+    if {$off} {
+        error "Floorplan: $name has $off pins off the cluster's tracks at $x $y $orientation"
+    }
+    puts [format "Floorplan: %s at %.3f %.3f %s, every pin on a track" $name $x $y $orientation]
+}
+
+# Spine and channel edges
+set spine_west [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] xMax]]
+set spine_east [ord::dbu_to_microns [[[$block findInst u_lane2] getBBox] xMin]]
+set channel_south [ord::dbu_to_microns [[[$block findInst u_lane0] getBBox] yMax]]
+set channel_north [ord::dbu_to_microns [[[$block findInst u_lane1] getBBox] yMin]]
+puts [format "Floorplan: spine %.3f um wide, channel %.3f um high" \
+    [expr {$spine_east - $spine_west}] [expr {$channel_north - $channel_south}]]
+
+# Find the gather banks
+# Bank b belongs to lane b div 2 and stands in that lane's quadrant of the spine. The even bank
+# of a pair sits next to the channel.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        if {![regexp {^u_bank(\d+)/} [$inst getName] -> bank]} {
+            error "Floorplan: gather SRAM [$inst getName] is outside a u_bank instance"
+        }
+        dict set banks $bank $inst
+    }
+}
+if {[dict size $banks] != 8} {
+    error "Floorplan: found [dict size $banks] gather banks for 8 places"
+}
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+
+# Stand each bank against its lane with its pins toward the spine's centre line
+# The west column is mirrored so that its pins, which are drawn on the west edge, face east.
+# A first placement shows where the clock pin lands. The bank then moves up and in by the
+# least amount that puts the pin on an M4 track and under an M5 track, so that the router can
+# reach every pin from either layer.
+set m4_tracks [track_positions M4]
+set m5_tracks [track_positions M5]
+set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set m4_origin [expr {[lindex $m4_tracks 0] % $m4_pitch}]
+set m5_origin [expr {[lindex $m5_tracks 0] % $m5_pitch}]
+dict for {bank inst} $banks {
+    set lane_name u_lane[expr {$bank / 2}]
+    lassign [dict get $lane_corners $lane_name] column row
+    set place [expr {$bank % 2}]
+    if {$column eq "west"} {
+        set orientation MY
+        set x $spine_west
+        set step 1
+    } else {
+        set orientation R0
+        set x [expr {$spine_east - $bank_width}]
+        set step -1
+    }
+    if {$row eq "south"} {
+        set y [expr {$channel_south - ($place + 1) * $bank_height}]
+    } else {
+        set y [expr {$channel_north + $place * $bank_height}]
+    }
+    set name [$inst getName]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact \
+        -allow_overlap
+
+    # Shift onto the tracks
+    set box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shift_x [expr {($m5_origin - $pin_x) % $m5_pitch}]
+    if {$step < 0 && $shift_x} {
+        set shift_x [expr {$shift_x - $m5_pitch}]
+    }
+    set shift_y [expr {($m4_origin - $pin_y) % $m4_pitch}]
+    if {$row eq "south" && $shift_y} {
+        set shift_y [expr {$shift_y - $m4_pitch}]
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$origin_x + $shift_x}] [expr {$origin_y + $shift_y}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [ord::dbu_to_microns $shift_x]}]
+    set y [expr {$y + [ord::dbu_to_microns $shift_y]}]
+    puts [format "Floorplan: bank %d for %s at %.3f %.3f %s" $bank $lane_name $x $y $orientation]
+
+    # Keep logic out of the pin-access gap in front of the bank
+    # The blockage is soft, so repair can still put buffers on the bank pins there.
+    set bank_box [$inst getBBox]
+    set x_low [ord::dbu_to_microns [$bank_box xMin]]
+    set x_high [ord::dbu_to_microns [$bank_box xMax]]
+    if {$column eq "west"} {
+        set gap [list $x_high [expr {$x_high + $bank_access_gap}]]
+    } else {
+        set gap [list [expr {$x_low - $bank_access_gap}] $x_low]
+    }
+    create_blockage -soft -region [list [lindex $gap 0] [ord::dbu_to_microns [$bank_box yMin]] \
+        [lindex $gap 1] [ord::dbu_to_microns [$bank_box yMax]]]
+}
+
+# Check that no two macros overlap after the shifts
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend boxes [list [$inst getName] [$inst getBBox]]
+    }
+}
+foreach first $boxes {
+    foreach second $boxes {
+        lassign $first first_name first_box
+        lassign $second second_name second_box
+        if {$first_name >= $second_name} continue
+        if {[$first_box xMin] < [$second_box xMax] && [$second_box xMin] < [$first_box xMax] &&
+            [$first_box yMin] < [$second_box yMax] && [$second_box yMin] < [$first_box yMax]} {
+            error "Floorplan: $first_name overlaps $second_name"
+        }
+    }
+}
+
+# Unit placement guidance
+source flow/bcg_cluster/regions.tcl

@@ -1,0 +1,71 @@
+# Cluster settings
+
+# Synthesis
+set clock_period_ps 1111
+set macros {fakeram7_256x32 bcg_lane}
+set partitions {bcg_lane}
+set flatten_modules {sram_* clock_gate reset_stage round_robin_arbiter}
+
+# Lane views
+# The lane comes in as its abstract and one timing view a corner, written from its own
+# database by lane_views.tcl.
+set lane_view_dir [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/bcg_cluster/lane"}]
+proc macro_lef {name} {
+    if {$name eq "bcg_lane"} {
+        return $::lane_view_dir/bcg_lane.lef
+    }
+    return $::lef_dir/$name.lef
+}
+proc macro_lib {name {corner SS}} {
+    if {$name eq "bcg_lane"} {
+        return $::lane_view_dir/bcg_lane_$corner.lib
+    }
+    return $::lib_dir/$name.lib
+}
+
+# Floorplan
+# Two lane columns of 144.696 um with a 54.264 um spine between them, and two lane rows of
+# 161.824 um with an 11.872 um channel. The lanes stand in the corners of the core on whole M5
+# and M6 pitches, so the mirrored copies keep their pins on the cluster's tracks. The width is
+# whole sites, and the height leaves one row at each die edge.
+set die_width 343.656
+set die_height 336.150
+set core_offset_y 0.270
+set utilization_target 0.53
+set tap_distance 25
+
+# Gather banks stand against the lanes with a pin-access gap in front
+set bank_access_gap 4.0
+
+# Power grid
+# M5 and M6 straps repeat the lanes' pitch. M7 joins the lanes' M6 supply pins and the spine's
+# M6 straps to the M8 and M9 mesh.
+set strap_pitch 5.376
+set m5_strap_width 0.120
+set m5_strap_spacing 0.072
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m7_strap_width 0.544
+set m7_strap_spacing 0.160
+set m7_strap_pitch 10.752
+set mesh_width 1.600
+set mesh_spacing 0.800
+set mesh_pitch 21.504
+
+# Pins
+# The NoC row takes every second free M5 track of the spine's south edge. The sideband and
+# scan pins take every second free M4 track of the west channel.
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_track_step 2
+set pin_depth 0.192
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# Placement
+set place_density 0.60
+set scan_band 10.0
+set scan_first_chain 16

@@ -1,0 +1,268 @@
+# Lane floorplan and scan check
+
+source flow/load.tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc figure {name value limit pass} {
+    puts [format "Lane check: %-32s %-14s %-22s %s" $name $value $limit [expr {$pass ? "pass" : "FAIL"}]]
+    if {!$pass} {
+        incr ::failures
+    }
+}
+
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+# Outline sized by the rule and symmetric under mirroring
+# The floorplan stage records the area that the sizing rule asks for. The cluster's tracks
+# repeat the lane's, so the width must be an odd multiple of half the M5 pitch and the height an
+# odd multiple of half the M6 pitch.
+set die [$block getDieArea]
+set width [$die dx]
+set height [$die dy]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m6_tracks [[$block findTrackGrid [$tech findLayer M6]] getGridY]
+set m5_offset [lindex $m5_tracks 0]
+set m6_offset [lindex $m6_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_offset}]
+set m6_pitch [expr {[lindex $m6_tracks 1] - $m6_offset}]
+set needed [[odb::dbDoubleProperty_find $block outline_needed_um2] getValue]
+set drawn [expr {[microns $width] * [microns $height]}]
+figure "outline um" [format "%.3f x %.3f" [microns $width] [microns $height]] "plan 127 x 142" 1
+figure "outline area um2" [format "%.0f" $drawn] [format "at least %.0f" $needed] [expr {$drawn >= $needed}]
+figure "width in half M5 pitches" [expr {double($width) / ($m5_pitch / 2)}] "odd" \
+    [expr {$width % ($m5_pitch / 2) == 0 && ($width / ($m5_pitch / 2)) % 2 == 1}]
+figure "height in half M6 pitches" [expr {double($height) / ($m6_pitch / 2)}] "odd" \
+    [expr {$height % ($m6_pitch / 2) == 0 && ($height / ($m6_pitch / 2)) % 2 == 1}]
+
+# Utilization of cells, taps and SRAMs over the core
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+set cells 0
+set flavours {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+figure "utilization" [format "%.1f%%" [expr {100 * $used / $core_area}]] "at most 53%" \
+    [expr {$used / $core_area <= $utilization_target}]
+set slvt [expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]
+figure "SLVT share of cells" [format "%.1f%%" [expr {100.0 * $slvt / $cells}]] "at most 25%" \
+    [expr {$slvt <= 0.25 * $cells}]
+
+# SRAMs upright in columns on the west edge, pins facing east
+# A fakeram's pins lie on its west edge as drawn, so MY faces them east.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        lappend srams $inst
+    }
+}
+figure "vector SRAMs" [llength $srams] "8" [expr {[llength $srams] == 8}]
+set turned 0
+set west [$core xMax]
+foreach inst $srams {
+    if {[$inst getOrient] ne "MY"} {
+        incr turned
+    }
+    set west [expr {min($west, [[$inst getBBox] xMin])}]
+}
+figure "SRAMs not MY" $turned "0" [expr {$turned == 0}]
+figure "west column from core edge um" [microns [expr {$west - [$core xMin]}]] "0" [expr {$west == [$core xMin]}]
+
+# Pin-access keep-out in front of every SRAM
+# A blockage must cover the strip east of each SRAM over its full height, at least as wide as
+# the flow's gap, and no logic cell may lie inside it. Global placement leaves cells a few nm
+# over its edge, which legalization clears. Repair buffers and the tie cells of SRAM inputs
+# may stand in it.
+set gap [ord::microns_to_dbu $sram_access_gap]
+set uncovered 0
+set intruders 0
+foreach inst $srams {
+    set box [$inst getBBox]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMax] && [$area xMax] >= [$box xMax] + $gap &&
+            [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        incr uncovered
+    }
+    foreach other [$block getInsts] {
+        set master [$other getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|TAPCELL)} [$master getName]]} continue
+        set cell [$other getBBox]
+        if {[$cell xMin] >= [$box xMax] && [$cell xMax] <= [$box xMax] + $gap &&
+            [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            puts "Lane check: [$other getName] ([$master getName]) sits in the keep-out of [$inst getName]"
+            incr intruders
+        }
+    }
+}
+figure "SRAMs without keep-out" $uncovered "0" [expr {$uncovered == 0}]
+figure "logic cells in keep-outs" $intruders "0" [expr {$intruders == 0}]
+
+# Pin sides and layers
+# Scan, scan enable and reset sit on M5 on the north edge and every other signal on M6 on the
+# east edge. Each pin must lie on its layer's track in all four orientations of the lane.
+proc on_track {position offset pitch} {
+    return [expr {($position - $offset) % $pitch == 0}]
+}
+set misplaced 0
+set off_track 0
+set east_reach 0
+set north_reach 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set north [regexp {^(scan_en|scan_in|scan_out|rst_n)} $name]
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        puts "Lane check: $name has [llength $pins] pins"
+        incr misplaced
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$north} {
+        set right [expr {$layer eq "M5" && [$box yMax] == [$die yMax]}]
+        set tracked [expr {[on_track $x $m5_offset $m5_pitch] && [on_track [expr {$width - $x}] $m5_offset $m5_pitch]}]
+        set north_reach [expr {max($north_reach, [$die xMax] - $x)}]
+    } else {
+        set right [expr {$layer eq "M6" && [$box xMax] == [$die xMax]}]
+        set tracked [expr {[on_track $y $m6_offset $m6_pitch] && [on_track [expr {$height - $y}] $m6_offset $m6_pitch]}]
+        set east_reach [expr {max($east_reach, [$die yMax] - $y)}]
+    }
+    if {!$right} {
+        puts "Lane check: $name is on $layer at ([microns $x], [microns $y])"
+        incr misplaced
+    }
+    if {!$tracked} {
+        puts "Lane check: $name leaves the track under mirroring"
+        incr off_track
+    }
+}
+figure "pins off their side or layer" $misplaced "0" [expr {$misplaced == 0}]
+figure "pins off track in any orientation" $off_track "0" [expr {$off_track == 0}]
+figure "east pins from corner um" [format "%.1f" [microns $east_reach]] "half the edge" [expr {$east_reach <= $height / 2}]
+figure "north pins from corner um" [format "%.1f" [microns $north_reach]] "half the edge" [expr {$north_reach <= $width / 2}]
+
+# Routing and supply layers up to M6
+set top_layer [$tech findLayer M6]
+set high_wires 0
+foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            if {[[$box getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+                incr high_wires
+            }
+        }
+    }
+}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend supply_layers [[$box getTechLayer] getName]
+        }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+figure "flow signal and clock layers" "$signal_layers $clock_layers" "up to M6" \
+    [expr {[string match *M6 $signal_layers] && [string match *M6 $clock_layers]}]
+figure "supply wires above M6" $high_wires "0" [expr {$high_wires == 0}]
+figure "supply pin layers" $supply_layers "M6" [expr {$supply_layers eq "M6"}]
+
+# Scan chains
+# Each chain runs from scan_in to scan_out through SI and QN, and through any buffers or
+# inverters that repair put between them. Every flop must be on exactly one chain.
+proc next_on_chain {net chain} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    return end
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend further [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    return ""
+}
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[string match SDF* [$master getName]]} {
+        incr flops
+    } else {
+        incr plain
+    }
+}
+figure "flops without scan" $plain "0" [expr {$plain == 0}]
+set chain_count [llength [get_ports scan_in*]]
+set lengths {}
+set seen {}
+set broken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set step ""
+    while {$net ne "NULL"} {
+        set step [next_on_chain $net $chain]
+        if {$step eq "" || $step eq "end" || [dict exists $seen [$step getName]]} break
+        dict set seen [$step getName] $chain
+        incr length
+        set net [[$step findITerm QN] getNet]
+    }
+    if {$step ne "end"} {
+        puts "Lane check: chain $chain breaks after $length flops"
+        incr broken
+    }
+    lappend lengths $length
+}
+figure "scan chains" $chain_count "4" [expr {$chain_count == 4}]
+figure "broken chains" $broken "0" [expr {$broken == 0}]
+figure "chain lengths" [join $lengths /] "within one" \
+    [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+figure "flops on no chain" [expr {$flops - [dict size $seen]}] "0" [expr {$flops == [dict size $seen]}]
+
+if {$failures} {
+    puts "Lane check: $failures targets missed"
+    exit 1
+}
+puts "Lane check: every target met"

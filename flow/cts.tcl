@@ -1,0 +1,118 @@
+# Clock tree
+
+source flow/backend.tcl
+read_stage 6_place.odb
+read_sdc constraints/$design.func.sdc
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Take the SRAM clock pins off the tree builder
+# The builder would give the SRAMs a macro tree of their own, balanced apart from the
+# registers around them, and the hold repair would pay for the difference. They are hung on
+# the register tree once it is built. Hardened partitions stay on the builder's macro tree,
+# which balances them by the insertion delay of their timing views.
+set sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ni $partitions} {
+        lappend sram_clock_pins $iterm
+    }
+}
+foreach iterm $sram_clock_pins {
+    $iterm disconnect
+}
+puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Build the tree
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Tell whether a clock net comes from the clock port through buffers alone
+proc ungated {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+# Find the leaves of the register tree
+# A leaf is a tree buffer that drives register clock pins directly and sits behind no clock
+# gate, so an SRAM fed beside it runs whenever the clock does.
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+            [ungated [$iterm getNet]]} {
+            dict set leaves [$driver getInst] [lrange [$driver getAvgXY] 1 2]
+        }
+    }
+}
+puts "Clock tree: [dict size $leaves] leaf buffers drive registers"
+
+# Give each SRAM a leaf buffer of its own
+# The buffer copies the nearest leaf, stands at the SRAM's clock pin and hangs on that leaf's
+# branch, so the SRAM is clocked with the registers around it. An SRAM clock pin loads a
+# leaf as much as twenty registers do, so sharing a leaf would make it late.
+set index 0
+foreach iterm $sram_clock_pins {
+    lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+    set nearest ""
+    set best 0
+    dict for {leaf place} $leaves {
+        lassign $place x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set branch [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s on its own %s from %s, whose leaf is %.1f um away" \
+        [[$iterm getInst] getName] [[$nearest getMaster] getName] [$branch getName] \
+        [ord::dbu_to_microns $best]]
+    incr index
+}
+repair_clock_nets
+detailed_placement
+
+# Read the constraints again against the built tree
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+estimate_parasitics -placement
+report_stage cts_tree
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Join new cells to the supply nets and legalize
+global_connect
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/7_cts.odb
+
+estimate_parasitics -placement
+report_stage cts
+report_design_area

@@ -1,0 +1,47 @@
+# Global routing
+
+source flow/backend.tcl
+read_stage 7_cts.odb
+estimate_parasitics -placement
+set clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+free_scan_enable
+set block [ord::get_db_block]
+
+# Route with no overflow
+# The router stops with an error if congestion is left after its iterations.
+pin_access -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/reports/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route_first
+
+# Repair slew and capacitance on the routed wires
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_design.rpt
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
+
+# Check antennas
+# The kit's technology LEF gives no antenna rules and its libraries no diode, so there is
+# nothing to repair. The check still runs and stops the flow if it finds a violation.
+set antenna_nets [check_antennas -report_file $build_dir/reports/global_route_antennas.txt]
+if {$antenna_nets} {
+    error "Global route: $antenna_nets nets break the antenna rules and the kit has no diode"
+}
+
+global_connect
+check_placement -verbose
+write_db $build_dir/8_global_route.odb
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_design_area

@@ -1,0 +1,43 @@
+# OpenROAD set-up
+
+source flow/platform.tcl
+set design $::env(DESIGN)
+set build_dir $::env(OUT_DIR)
+source flow/$design/settings.tcl
+file mkdir $build_dir/reports
+source $platform_dir/liberty_suppressions.tcl
+
+# Read timing views at both corners
+define_corners {*}$corners
+foreach corner $corners {
+    foreach flavour $flavours {
+        foreach file [cell_libraries $corner $flavour] {
+            read_liberty -corner $corner $file
+        }
+    }
+    foreach file [cell_libraries $corner RVT] {
+        if {[regexp {_(INVBUF|SEQ)_} $file]} {
+            read_liberty -corner $corner $file
+        }
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner [macro_lib $macro $corner]
+    }
+}
+
+# Prepare a linked design for repair and estimates
+# New cells come from LVT. SLVT and RVT stay out until a path needs them. The tool takes
+# dont-use marks only once a design is linked. The fanout limit is the flow's own and makes
+# repair build trees on the scan enable and other broad nets, where a slew limit alone
+# strings buffers in a chain.
+proc prepare_design {} {
+    foreach pattern $::dont_use_cells {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+    set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    set_max_fanout $::max_fanout [current_design]
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+}

@@ -1,0 +1,87 @@
+# Hand-off views
+
+source flow/platform.tcl
+set design $::env(DESIGN)
+set build_dir $::env(OUT_DIR)
+source flow/$design/settings.tcl
+set corner $::env(CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+source $platform_dir/liberty_suppressions.tcl
+
+# Read the timing views of this corner alone
+# With several corners loaded, the fast view would take the slow clock-to-output and hide
+# hold misses at the cluster.
+foreach flavour $flavours {
+    foreach file [cell_libraries $corner $flavour] {
+        read_liberty $file
+    }
+}
+foreach file [cell_libraries $corner RVT] {
+    if {[regexp {_(INVBUF|SEQ)_} $file]} {
+        read_liberty $file
+    }
+}
+foreach macro $macros {
+    read_liberty [macro_lib $macro $corner]
+}
+
+# Read the routed level and its extracted wires
+read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
+
+# Time the level without port drivers
+# A driving cell on the clock port would be counted into every arc of the view, so the
+# constraints are read with no_input_drive set.
+set no_input_drive 1
+set clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+
+# Write the timing view
+set lib_file $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+puts "Views: wrote $lib_file"
+
+# Write the netlist and the abstract in the session of the first corner
+if {$corner eq [lindex $corners 0]} {
+    set physical_cells [list FILLER_ASAP7_75t_$main_suffix FILLERxp5_ASAP7_75t_$main_suffix \
+        TAPCELL_ASAP7_75t_$main_suffix]
+    write_verilog -remove_cells $physical_cells $view_dir/$design.v
+    puts "Views: wrote $view_dir/$design.v"
+
+    # Cover every layer that the level uses
+    # The cluster then routes over a lane only on M7.
+    set lef_file $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Clip the obstructions to the outline
+    # The writer bloats them past the outline, which would block the cluster's tracks beside
+    # the lane and cover part of its mirrored neighbours.
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
+    set channel [open $lef_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set inside 0
+    set clipped {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS} $line]} {
+            set inside 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        }
+        if {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x1 y1 x2 y2]} {
+            set x1 [expr {max(0.0, $x1)}]
+            set y1 [expr {max(0.0, $y1)}]
+            set x2 [expr {min($width, $x2)}]
+            set y2 [expr {min($height, $y2)}]
+            set line [format "%s%.3f %.3f %.3f %.3f ;" $lead $x1 $y1 $x2 $y2]
+        }
+        lappend clipped $line
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel [join $clipped \n]
+    close $channel
+    puts "Views: wrote $lef_file"
+}
