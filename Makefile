@@ -5,7 +5,8 @@ SHELL := /bin/bash
 openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
-	lane-check ci-lane ci clean-lane
+	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
+	xcheck scan-lane
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -89,10 +90,35 @@ ci-lane: $(lane_dir)/5_global_place.odb
 	for mode in func shift; do MODE=$$mode $(lane_env) CHECK_DB=$< $(openroad) flow/ci_check.tcl || exit 1; done
 	$(lane_env) CHECK_DB=$< $(openroad) flow/bcg_lane/check_floorplan.tcl
 
-ci: ci-lane
-
 clean-lane:
 	rm -rf $(lane_dir)
 
 # Cluster
 -include flow/bcg_cluster/rules.mk
+
+# Back end
+-include flow/backend.mk
+
+# Sign-off checks that need only the sources
+ci-signoff:
+	signoff run signoff/bcg_cluster.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+
+# Crossbar latency for every lane and bank
+ci-crossbar:
+	tests/crossbar/run.sh
+
+# Constraints and taps of each level before routing
+ci-early-lane: $(lane_dir)/5_global_place.odb
+	signoff run signoff/bcg_lane.toml --early $< --out build/signoff/early_lane
+
+ci-early-cluster: $(cluster_dir)/1_synth.v
+	signoff run signoff/bcg_cluster.toml --early $< --out build/signoff/early_cluster
+
+ci: ci-signoff ci-crossbar ci-lane ci-early-lane ci-early-cluster
+
+# Own checks
+xcheck:
+	tests/xcheck/run.sh
+
+scan-lane: $(lane_dir)/6_place.odb
+	tests/scan/run.sh bcg_lane $<
