@@ -40,14 +40,11 @@ set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan ports
-# The tester lowers scan_en before the capture clocks and holds it low in functional operation,
-# so this mode times the design with every scan path closed. Shift timing is in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
-
-# The chains keep half the period outside, so their wiring and its hold are checked at speed
-set scan_inputs [get_ports {scan_in[*]}]
+# Scan enable and the chains keep 30% of the period outside. The rest of the cycle is for the
+# scan enable tree to every scan flop of the cluster and on through each lane's own tree.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {0.50 * $period}] $scan_inputs
+set_input_delay {*}$outside -max [expr {0.30 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.50 * $period}] $scan_outputs
+set_output_delay {*}$outside -max [expr {0.30 * $period}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -39,11 +39,10 @@ set_output_delay {*}$outside -min 0 $sideband_outputs
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan chains
-# Half the shift period outside, as in the functional mode.
+# Scan chains, with the functional mode's share of the period outside
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {0.50 * $period}] $scan_inputs
+set_input_delay {*}$outside -max [expr {0.30 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.50 * $period}] $scan_outputs
+set_output_delay {*}$outside -max [expr {0.30 * $period}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

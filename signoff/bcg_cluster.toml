@@ -26,7 +26,27 @@ name = "fakeram_256x64"
 name = "bcg_lane"
 lef = "build/bcg_lane/views/bcg_lane.lef"
 gds = "build/bcg_lane/final.gds"
-lib = { slow = "build/bcg_lane/views/bcg_lane_SS.lib", fast = "build/bcg_lane/views/bcg_lane_FF.lib" }
+lib = { slow = "build/bcg_lane/views/bcg_lane_SS.lib", typical = "build/bcg_lane/views/bcg_lane_TT.lib", fast = "build/bcg_lane/views/bcg_lane_FF.lib" }
+
+# Scan ports keep 30% of the period outside in both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Shift mode keeps the functional budgets of the other ports
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

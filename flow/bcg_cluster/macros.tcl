@@ -22,33 +22,25 @@ proc track_positions {layer_name} {
 }
 
 # Count the signal pins of an instance that miss a track of their layer
+# A pin is on a track when its centre across the layer's direction is a track position.
 proc pins_off_track {inst} {
     set off 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                set layer [$box getTechLayer]
-                set layer_name [$layer getName]
-                if {![info exists ::on_track($layer_name)]} {
-                    foreach position [track_positions $layer_name] {
-                        set ::on_track($layer_name,$position) 1
-                    }
-                    set ::on_track($layer_name) 1
-                }
-            }
+        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+        set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+        set layer_name [$layer getName]
+        if {![info exists ::tracks($layer_name)]} {
+            set ::tracks($layer_name) [lsort -integer [track_positions $layer_name]]
         }
         set box [$iterm getBBox]
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
-            if {[$layer getDirection] eq "HORIZONTAL"} {
-                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-            } else {
-                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-            }
-            if {![info exists ::on_track([$layer getName],$centre)]} {
-                incr off
-            }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {[lsearch -sorted -integer $::tracks($layer_name) $centre] < 0} {
+            incr off
         }
     }
     return $off
@@ -118,9 +110,9 @@ set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 
 # Stand each bank against its lane with its pins toward the spine's centre line
 # The west column is mirrored so that its pins, which are drawn on the west edge, face east.
-# A first placement shows where the clock pin lands. The bank then moves up and in by the
-# least amount that puts the pin on an M4 track and under an M5 track, so that the router can
-# reach every pin from either layer.
+# A first placement shows where the clock pin lands. The bank then moves away from the channel
+# and towards the centre line by the least amount that puts the pin on an M4 track and under
+# an M5 track, so that the router can reach every pin from either layer.
 set m4_tracks [track_positions M4]
 set m5_tracks [track_positions M5]
 set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
@@ -133,11 +125,9 @@ dict for {bank inst} $banks {
     if {$column eq "west"} {
         set orientation MY
         set x $spine_west
-        set step 1
     } else {
         set orientation R0
         set x [expr {$spine_east - $bank_width}]
-        set step -1
     }
     if {$row eq "south"} {
         set y [expr {$channel_south - ($place + 1) * $bank_height}]
@@ -153,7 +143,7 @@ dict for {bank inst} $banks {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set shift_x [expr {($m5_origin - $pin_x) % $m5_pitch}]
-    if {$step < 0 && $shift_x} {
+    if {$column eq "east" && $shift_x} {
         set shift_x [expr {$shift_x - $m5_pitch}]
     }
     set shift_y [expr {($m4_origin - $pin_y) % $m4_pitch}]

@@ -26,10 +26,12 @@ proc macro_lib {name {corner SS}} {
 # Floorplan
 # Two lane columns of 144.696 um with a 54.264 um spine between them, and two lane rows of
 # 161.824 um with an 11.872 um channel. The lanes stand in the corners of the core on whole M5
-# and M6 pitches, so the mirrored copies keep their pins on the cluster's tracks. The width is
-# whole sites, and the height leaves one row at each die edge.
-set die_width 343.656
+# and M6 pitches, so the mirrored copies keep their pins on the cluster's tracks. The core keeps
+# one row off the south and north die edges and two sites off the west and east ones, or the
+# outer rails lose their vias and their ends become M1 and M2 supply pins.
+set die_width 343.926
 set die_height 336.150
+set core_offset_x 0.108
 set core_offset_y 0.270
 set utilization_target 0.53
 set tap_distance 25
@@ -38,8 +40,8 @@ set tap_distance 25
 set bank_access_gap 4.0
 
 # Power grid
-# M5 and M6 straps repeat the lanes' pitch. M7 joins the lanes' M6 supply pins and the spine's
-# M6 straps to the M8 and M9 mesh.
+# M5 and M6 straps take the lanes' M6 pitch. M7 joins the lanes' M6 supply pins and the
+# spine's M6 straps to the M8 and M9 mesh.
 set strap_pitch 5.376
 set m5_strap_width 0.120
 set m5_strap_spacing 0.072

@@ -1,0 +1,33 @@
+# Cluster back-end settings
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed. The four lanes stay on the
+# builder's macro tree, balanced by the insertion delay of their timing views.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# Clock gates early by more than these at both corners, ps, get a delay buffer
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_early_limit {10 6}
+
+# Repair margins, ps
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+set route_threads 8
+set route_iterations 64
+
+# Fill
+# The filler takes each gap's Vt implant from its neighbours, so every flavour in use needs
+# its own fillers.
+set fill_cells {}
+foreach suffix {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+
+# Layouts merged into the stream besides the kit's cells
+set macro_gds {build/bcg_lane/final.gds}
