@@ -48,6 +48,16 @@ modes = ["shift"]
 input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 
+[[timing.port]]
+name = "tc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
