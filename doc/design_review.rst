@@ -16,12 +16,12 @@ The plan was reviewed against the requirements before any design work, by workin
      - The first iteration reads SRAM words that nothing wrote. x += omega·s^ in the first SPMV1 uses an unwritten s, and from an all-ones start s is NaN, so all of x becomes NaN. With x0 zero, x keeps old data, and no phase writes r^. A bench with zero-filled memories passes while gate-level simulation fails.
      - high
      - INIT writes r^, p, p^ and rho, and writes x with zeros when x0 is zero. The first SPMV1 skips its x update by write enable.
-     - bench runs ``workload`` (x0 loaded), ``conflicts`` (x0 zero), ``two_solves``; gate-level runs from random and all-ones starts
+     - bench runs ``workload`` (x0 loaded), ``conflicts`` (x0 zero), ``two_solves``; gate-level runs from random and all-ones starts (not run yet)
    * - R2
      - A stop at the beta step sends x without its pending omega·s^, so x and the reported residual disagree. A rho threshold can fire one pass before (r,r) would show convergence.
      - high
      - Every stop after an R phase runs CLOSE (x += omega·s^ and (r,r)), and convergence outranks breakdown.
-     - bench cases ``rho_breakdown``, ``iteration_limit``, ``rho_meets_convergence``
+     - bench cases ``rho_breakdown``, ``iteration_limit``, ``rho_and_converge`` (run ``stops_late``)
    * - R3
      - Dot products split by the unit schedule depend on ``VECTOR_PIPES``, so every later bit differs between builds and the model must copy the scheduler.
      - medium
@@ -31,17 +31,17 @@ The plan was reviewed against the requirements before any design work, by workin
      - A zero (r^,v) gives alpha = +inf, and S writes inf into s, the banks and x before omega stops the solve (1,024 blocks of [[1, −3], [1, 1]], b = 1).
      - medium
      - The alpha step stops before S on a zero (r^,v) or a non-finite alpha.
-     - bench case ``alpha_zero``
+     - bench case ``alpha_breakdown`` (run ``stops_early``)
    * - R5
      - An exact half step (A = I, d = 1) gives s = 0, t = 0 and omega = 0/0, reported as a breakdown although x = b is exact.
      - medium
      - A zero (t,t) takes omega as zero, so r = s, and the closing (r,r) decides.
-     - bench case ``identity``
+     - bench case ``half_step`` (run ``stops_early``)
    * - R6
      - A register that only reset sets, behind a clock gate whose enable starts low, keeps its power-up value through reset, so a pass hangs or overruns.
      - medium
      - The clock-gate wrapper opens while the local reset is asserted, and the minimum reset length allows for it.
-     - gate-level runs from random starts; bench reset runs at the minimum length
+     - bench runs ``reset_burst`` from random and all-ones starts at the minimum length; the four-state check ``tests/xcheck``; gate-level runs (not run yet)
    * - R7
      - A registered ready on both sides of a lane interface overwrites a request in flight at the first bank conflict, or halves the gather rate. A registered ``m_axis_tready`` repeats a beat or sends every other cycle.
      - high
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A lane sized at 53% from its first synthesis reads 56% placed and 57 to 61% routed after scan, taps, the tree and repair.
      - medium
      - The lane is sized as (SRAM area + 1.25 x synthesized cell area + taps) / 0.53, judged on the routed lane.
-     - the floorplan check script on the placed lane
+     - ``flow/bcg_lane/check_floorplan.tcl`` on the placed lane (49.4% placed); the routed figure is not built yet
    * - R9
      - Mirrored lanes put pins off the top's tracks, and no origin fixes both M4 and M6.
      - medium
@@ -76,9 +76,9 @@ The plan was reviewed against the requirements before any design work, by workin
      - A reset in the middle of a packet leaves both streams without agreed framing: the cluster may take a nonzero as a header, and a cut SOLUTION never sends ``tlast``.
      - high
      - The interface requires the router to close both streams across a reset, and the first input beat after reset is a header.
-     - bench reset run with cut packets in both directions
+     - bench run ``reset_traffic`` (resets in a LOAD, in a matrix pass and in a SOLUTION, then a full replay)
    * - A3
      - An infinite (t,s) and (t,t) give omega = NaN, and CLOSE adds NaN·s^ to a finite x.
      - high
      - A non-finite omega is taken as zero, like a zero (t,t): r = s and x gets no omega update, and the omega breakdown is reported.
-     - bench case ``nan_omega``
+     - bench case ``nan_omega`` (run ``stops_early``)
