@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane
+	xcheck scan-lane signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -122,3 +122,15 @@ xcheck:
 
 scan-lane: $(lane_dir)/6_place.odb
 	tests/scan/run.sh bcg_lane $<
+
+# Typical lane view, which sign-off reads beside the slow and fast ones
+$(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
+	$(call run_stage,views_TT,$@,$(lane_env) CORNER=TT,$(openroad) flow/views.tcl)
+
+# Every level to GDS, then sign-off and the own checks
+signoff:
+	$(MAKE) lane-place lane-backend $(lane_view_dir)/bcg_lane_TT.lib
+	$(MAKE) cluster-place cluster-backend
+	signoff run signoff/bcg_lane.toml
+	signoff run signoff/bcg_cluster.toml
+	$(MAKE) xcheck scan-lane
