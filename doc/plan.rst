@@ -188,6 +188,42 @@ Reset
 
 ``rst_n`` passes a register at the west edge, a register at the spine centre and a register in each unit or lane, three stages in all, so the whole cluster enters and leaves reset in the same cycle. The minimum reset length is 4 cycles at the pin. The clock-gate wrapper opens its gate while the local reset is asserted, so every register behind a gate sees the reset edge. This matters for control registers only, because a data register behind a gate is always written before it is read. Only control state is reset. Vector memories and gather banks are not, and no phase reads a word that the solve has not written.
 
+Floorplan
+---------
+
+The lane is sized by its routed utilization of 53%, counting cells, taps and SRAMs over the core. Scan, the clock tree and repair add about a quarter to the synthesized cell area, so the outline is (SRAM area + 1.25 x synthesized cell area + taps) / 0.53 = (5,618 + 1.25 x 5,343 + 113) / 0.53 = 23,414 um², drawn as 144.696 x 161.824 um. The width is an odd multiple of half the M5 pitch (0.024 um) and the height an odd multiple of half the M6 pitch (0.032 um), so a pin track maps onto a track under MX and MY, and every lane origin lies on a multiple of 0.048 um in x and 0.064 um in y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Cluster die
+     - 343.926 x 336.150 um, aspect 1.023
+   * - Lanes
+     - u_lane0 (0.144, 0.320) R0, u_lane1 (0.144, 174.016) MX, u_lane2 (199.104, 0.320) MY, u_lane3 (199.104, 174.016) R180
+   * - Spine
+     - 54.264 um between the lane columns
+   * - Channel
+     - 11.872 um between the lanes of one column
+   * - Lane SRAMs
+     - eight fakeram_256x64 in MY, columns of 3, 3 and 2 along the lane's outer edge, a 4 um access gap in front of each column
+   * - Gather banks
+     - eight fakeram7_256x32, west column MY and east column R0 on either side of the crossbar, each lane's pair in its quadrant
+   * - Lane pins
+     - 414 on M6 on the spine side and 10 on M5 on the channel side, every second free track, counted from the inner corner
+   * - NoC pins
+     - 518 and ``clk`` on M5 on the spine's south edge, every second free track (96 nm), in the router's bit order
+   * - Sideband and scan pins
+     - 44 on M4 on the west edge of the channel
+   * - Layers
+     - lane M1 to M6 with supply pins on M6; cluster signals to M7, M7 joining the lanes' M6 supply pins to an M8 and M9 mesh
+
+Every lane port is registered inside the lane, and its budget is 60% of the period outside the lane and 40% inside, in both modes, one set for all four placements. The cluster's scan ports keep 30% of the period outside. The NoC ports keep 65% (722 ps) outside, which leaves about 356 ps from the pin to the first register after the 33 ps uncertainty. Because sign-off counts port budgets from the mean clock arrival at the port registers, the clock insertion delay is not charged to that path, but the port registers must keep their clock arrival within 30 ps of the mean.
+
+Each scan chain inverts at every stage, because the ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops delivers its data inverted. The chains of one block differ by at most one flop: the lane has four of 1,398 or 1,399, and the cluster's own logic four of 1,535 or 1,536.
+
 Scan and clock gating
 ---------------------
 
