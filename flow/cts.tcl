@@ -92,6 +92,65 @@ foreach iterm $sram_clock_pins {
 }
 repair_clock_nets
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# List the register clock pins that a clock net reaches through buffers
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend sinks {*}[register_sinks $next]
+            }
+        } elseif {[$iterm isClocked]} {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $sinks
+}
+
+# Give the mean clock arrival of some pins, slow and fast
+proc mean_arrival {pins} {
+    set slow 0.0
+    set fast 0.0
+    foreach pin $pins {
+        set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+        set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    }
+    return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
+# Delay the clock gates whose registers are clocked early
+# The builder balances the gates against the free registers by whole buffers and can leave a
+# gate's branch a buffer early at both corners. A buffer in front of such a gate moves its
+# registers back to the others' arrival, which the scan and port hold paths need.
+lassign $gate_early_limit slow_limit fast_limit
+for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [mean_arrival [sta::all_registers -clock_pins]] slow_mean fast_mean
+    set delayed 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL" || ![llength [set sinks [register_sinks $gated]]]} continue
+        lassign [mean_arrival $sinks] slow fast
+        if {$slow_mean - $slow > $slow_limit && $fast_mean - $fast > $fast_limit} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins [$inst getName]/CLK] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name clkbuf_gate_${pass}_$delayed -net_name clknet_gate_${pass}_$delayed
+            incr delayed
+        }
+    }
+    puts [format "Clock tree: registers at %.1f ps slow, %.1f ps fast, %d gates delayed" \
+        $slow_mean $fast_mean $delayed]
+    if {!$delayed} break
+    estimate_parasitics -placement
+}
+detailed_placement
 
 # Read the constraints again against the built tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.

@@ -9,8 +9,9 @@ free_scan_enable
 set block [ord::get_db_block]
 
 # Route with no overflow
-# The router stops with an error if congestion is left after its iterations.
-pin_access -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer
+# The layers are the level's routing layers. The router stops with an error if congestion is
+# left after its iterations.
+pin_access
 global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing

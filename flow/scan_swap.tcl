@@ -19,14 +19,8 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
-    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $name]
-
-    # Keep the flop in its placement region
-    if {$group ne "NULL"} {
-        $group addInst $inst
-    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$inst findITerm $pin] connect $net

@@ -4,6 +4,7 @@ source flow/platform.tcl
 set design $::env(DESIGN)
 set build_dir $::env(OUT_DIR)
 source flow/$design/settings.tcl
+source flow/$design/backend.tcl
 set corner $::env(CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
@@ -44,9 +45,7 @@ puts "Views: wrote $lib_file"
 
 # Write the netlist and the abstract in the session of the first corner
 if {$corner eq [lindex $corners 0]} {
-    set physical_cells [list FILLER_ASAP7_75t_$main_suffix FILLERxp5_ASAP7_75t_$main_suffix \
-        TAPCELL_ASAP7_75t_$main_suffix]
-    write_verilog -remove_cells $physical_cells $view_dir/$design.v
+    write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_$main_suffix] $view_dir/$design.v
     puts "Views: wrote $view_dir/$design.v"
 
     # Cover every layer that the level uses

@@ -23,4 +23,4 @@ Global routing with timing repair:
 
 Routed parasitics cost 34 ps of setup against the tree estimate, and one repair round recovered it with no overflow.
 
-Detailed routing on 8 threads converged over its first iterations (15,652, 2,403 and 1,881 violations). DETAIL_ROUTE_RESULT
+Detailed routing on 8 threads converged over its iterations (15,652, 2,403, 1,881, 1,421, then 18 and 10 violations). That run was then stopped and a new detailed route started on a changed input, which was still running when this record was written, so the lane has no final database, GDS or views yet, and none of the routed figures above is a sign-off figure. The log of the first run was overwritten by the second, so the counts here are those read off it while it ran.

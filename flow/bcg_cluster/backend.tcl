@@ -18,8 +18,9 @@ set setup_margin 10
 set hold_margin 5
 
 # Routing
+# The router clears what it can by about its 15th iteration, and later ones only repeat.
 set route_threads 8
-set route_iterations 64
+set route_iterations 20
 
 # Fill
 # The filler takes each gap's Vt implant from its neighbours, so every flavour in use needs

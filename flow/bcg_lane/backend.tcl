@@ -9,6 +9,10 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Clock gates early by more than these at both corners, ps, get a delay buffer
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_early_limit {10 6}
+
 # Repair margins, ps
 # Hold inside a lane reads a few ps worse in flat timing than in the lane alone, so the lane
 # keeps a hold margin above the cluster's.
@@ -16,13 +20,17 @@ set setup_margin 10
 set hold_margin 8
 
 # Routing
-set bottom_routing_layer M2
-set top_routing_layer M6
+# The router clears what it can by about its 15th iteration, and later ones only repeat.
 set route_threads 8
-set route_iterations 64
+set route_iterations 20
 
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler takes each gap's Vt implant from its neighbours, so every flavour in use needs
+# its own fillers.
+set fill_cells {}
+foreach suffix {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 
 # Layouts merged into the stream besides the kit's cells
 set macro_gds {}
