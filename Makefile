@@ -101,7 +101,7 @@ clean-lane:
 
 # Sign-off checks that need only the sources
 ci-signoff:
-	signoff run signoff/bcg_cluster.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # Crossbar latency for every lane and bank
 ci-crossbar:

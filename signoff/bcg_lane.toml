@@ -19,6 +19,10 @@ sdc = ["constraints/bcg_lane.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The bench runs the lane inside the cluster, whose gather banks are kit SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+
 # Lane port budgets, one set for all four placements
 [[timing.port]]
 name = "*"

@@ -51,7 +51,8 @@ $(cluster_dir)/1_synth.v: $(cluster_dir)/stamps/synth
 	$(call run_stage,synth,$@,$(cluster_env) RTL_FILES="$(cluster_rtl)",yosys -c flow/synth.tcl)
 
 # Floorplan, power grid and pins
-$(cluster_dir)/stamps/floorplan: $(cluster_dir)/1_synth.v $(cluster_views)/bcg_lane.lef FORCE
+$(cluster_dir)/stamps/floorplan: $(cluster_dir)/1_synth.v $(cluster_views)/bcg_lane.lef \
+	    $(cluster_views)/bcg_lane_FF.lib FORCE
 	$(call content_stamp,$@,$(filter-out FORCE,$^) flow/floorplan.tcl flow/bcg_cluster/macros.tcl \
 	    flow/bcg_cluster/regions.tcl flow/scan_swap.tcl constraints/bcg_cluster.func.sdc \
 	    $(cluster_common))
