@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane signoff
+	xcheck scan-lane scan-final targets flat-timing signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -123,14 +123,50 @@ xcheck:
 scan-lane: $(lane_dir)/6_place.odb
 	tests/scan/run.sh bcg_lane $<
 
+# Flat timing of both levels, with each level alone to compare
+# Each session times one level, mode and corner from the final netlists and SPEF, which this
+# target reads but never builds.
+flat_dir := build/flat_timing
+flat_sessions := $(foreach level,flat lane cluster,$(foreach mode,func shift,$(foreach corner,SS FF, \
+	$(flat_dir)/$(level)_$(mode)_$(corner).txt)))
+
+flat-timing:
+	rm -rf $(flat_dir)
+	$(MAKE) -j4 $(flat_sessions)
+	tclsh flow/flat_summary.tcl $(flat_dir)
+
+$(flat_dir)/%.txt:
+	@mkdir -p $(flat_dir)
+	@echo "flat-timing: $*"
+	@LEVEL=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)) \
+	    sta -no_init -exit flow/flat_timing.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@mv $@.log $@
+	@grep "^figure setup_all_worst\|^figure hold_all_worst" $@ | sed "s/^figure/flat-timing: $*/"
+
+# Scan shift through the routed netlists, the cluster's through all four lanes
+scan-final: $(lane_dir)/final.v $(cluster_dir)/final.v
+	SCAN_WORK=build/scan/bcg_lane_final tests/scan/run.sh bcg_lane $(lane_dir)/final.v
+	SCAN_WORK=build/scan/bcg_cluster_final tests/scan/run.sh bcg_cluster $(cluster_dir)/final.v $(lane_dir)/final.v
+
+# Floorplan, layer, Vt and scan targets on the finished layouts
+targets: $(lane_dir)/final.odb $(cluster_dir)/final.odb
+	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/bcg_lane/check_floorplan.tcl
+	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/bcg_cluster/check_floorplan.tcl
+
 # Typical lane view, which sign-off reads beside the slow and fast ones
 $(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
 	$(call run_stage,views_TT,$@,$(lane_env) CORNER=TT,$(openroad) flow/views.tcl)
 
 # Every level to GDS, then sign-off and the own checks
+# The cluster is placed on the routed lane's views. Every step runs even when one before it
+# fails, and the target fails at the end if any did.
 signoff:
-	$(MAKE) lane-place lane-backend $(lane_view_dir)/bcg_lane_TT.lib
-	$(MAKE) cluster-place cluster-backend
-	signoff run signoff/bcg_lane.toml
-	signoff run signoff/bcg_cluster.toml
-	$(MAKE) xcheck scan-lane
+	@failed=0; \
+	/usr/bin/time -f 'make signoff: bcg_lane to GDS and views in %e s' \
+	    $(MAKE) lane-place lane-backend $(lane_view_dir)/bcg_lane_TT.lib || failed=1; \
+	/usr/bin/time -f 'make signoff: bcg_cluster to GDS in %e s' \
+	    $(MAKE) cluster-place cluster-backend cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
+	signoff run signoff/bcg_lane.toml -j 8 || failed=1; \
+	signoff run signoff/bcg_cluster.toml -j 8 || failed=1; \
+	$(MAKE) xcheck scan-final targets flat-timing || failed=1; \
+	exit $$failed

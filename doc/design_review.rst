@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3. Each row names the test or run that covers it. Where a row says *not built yet*, the covering run belongs to a later stage of the flow and has not been made.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, and the clock tree runs added A4. Each row names the test or run that covers it. Where a row says *not built yet*, the covering run belongs to a later stage of the flow and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed against the requirements before any design work, by workin
      - high
      - A non-finite omega is taken as zero, like a zero (t,t): r = s and x gets no omega update, and the omega breakdown is reported.
      - bench case ``nan_omega`` (run ``stops_early``)
+   * - A4
+     - ``m_axis_tready`` enabled the clock gates of the NoC output stage in the same cycle. Each gate is clocked about 160 ps ahead of its 64 registers, so after the 722 ps outside budget the enable missed the gate's setup by 55 ps at SS once the tree was built, although it had +71.7 ps at placement.
+     - high
+     - The gates open on registered state alone and ``m_axis_tready`` selects the data at the registers. No clock-gate enable depends on an input port in the same cycle.
+     - the run record *Cluster clock tree* and the bench (all runs, unchanged figures)

@@ -228,3 +228,19 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is on a scan chain. Each lane carries four chains and the cluster's own logic four more, balanced by length. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+
+No clock-gate enable depends on an input port in the same cycle. A gate's clock arrives ahead of its registers by the depth of its own subtree (about 160 ps at SS for 64 registers), and an input that keeps 65% of the period outside leaves no room for that. The NoC output stage therefore opens its gates on registered state, and ``m_axis_tready`` selects the held or the new beat at the registers' data inputs.
+
+Clock trees
+-----------
+
+The lane's tree is built from its ``clk`` pin by the tree builder. The SRAM clock pins are taken off the builder's macro tree and each hangs on a leaf buffer of its own, branched from the nearest register leaf, so an SRAM is clocked with the registers around it. The lane's view stage writes the mean register clock arrival behind the pin with each timing view (299.7 ps at SS and 151.4 ps at FF in the trial runs).
+
+The cluster's tree has two parts:
+
+- The four lane clock pins sit at the lanes' inner corners, around the centre of the die. One buffer at ``clk`` drives a wire up the spine to a buffer between them, so the lanes are clocked early.
+- The cluster's registers, clock gates and gather banks hang on the builder's tree, behind a trunk of delay buffers at its root. The trunk is lengthened one buffer at a time until the cluster's mean register arrival at SS meets the lanes' pin arrival plus the lane's own mean insertion delay, within half a buffer.
+
+Every cluster register shares the trunk, so the derates on it cancel between any two of them. Paths between a lane and the cluster keep the derates on the two branches, and hold repair pays for them.
+
+The NoC port registers are on the balanced tree. Their budgets count from the mean clock arrival at the port registers, so the insertion delay is not charged to the 356 ps inside the cluster, and sign-off holds each port register within 30 ps of that mean.

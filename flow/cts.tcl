@@ -6,28 +6,34 @@ read_sdc constraints/$design.func.sdc
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# Take the SRAM clock pins off the tree builder
+# Take the SRAM and partition clock pins off the tree builder
 # The builder would give the SRAMs a macro tree of their own, balanced apart from the
 # registers around them, and the hold repair would pay for the difference. They are hung on
-# the register tree once it is built. Hardened partitions stay on the builder's macro tree,
-# which balances them by the insertion delay of their timing views.
+# the register tree once it is built. Partitions get a branch of their own after the tree,
+# because the builder balances them with delay chains that share nothing with the register
+# tree, and the derates on those chains then cost every path between them.
 set sram_clock_pins {}
+set partition_clock_pins {}
 foreach iterm [$clock_net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [$master getName] ni $partitions} {
+    if {[$master isBlock] && [$master getName] in $partitions} {
+        lappend partition_clock_pins $iterm
+    } elseif {[$master isBlock]} {
         lappend sram_clock_pins $iterm
     }
 }
-foreach iterm $sram_clock_pins {
+foreach iterm [concat $sram_clock_pins $partition_clock_pins] {
     $iterm disconnect
 }
-puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "Clock tree: [llength $sram_clock_pins] SRAM and [llength $partition_clock_pins] partition clock pins taken off the tree"
 
 # Build the tree
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $clock_macro_cluster_size \
+    -macro_clustering_max_diameter $clock_macro_cluster_diameter -repair_clock_nets
 
 # Tell whether a clock net comes from the clock port through buffers alone
 proc ungated {net} {
@@ -122,6 +128,11 @@ proc mean_arrival {pins} {
         set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
     }
     return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
+# Clock the partitions early and delay the register tree to match them
+if {[llength $partition_clock_pins]} {
+    source flow/$design/clock_trunk.tcl
 }
 
 # Delay the clock gates whose registers are clocked early

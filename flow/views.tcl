@@ -38,6 +38,19 @@ set no_input_drive 1
 set clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 
+# Write the mean register clock arrival behind the clock pin
+# The cluster delays its own register tree by this much more than the lane's clock pin.
+set total 0.0
+set registers [sta::all_registers -clock_pins]
+foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set latency_file $view_dir/${design}_$corner.latency
+set channel [open $latency_file w]
+puts $channel [format "%.1f" [expr {$total / [llength $registers]}]]
+close $channel
+puts "Views: wrote $latency_file"
+
 # Write the timing view
 set lib_file $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file

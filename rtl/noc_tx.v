@@ -203,16 +203,20 @@ module noc_tx (
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_output
       reg [63:0] out_data;
 
+      // Open the gate on registered state alone and let m_axis_tready select
+      // the data. With the enable on m_axis_tready, the input budget and the
+      // gate's early clock left the gating check 55 ps short at SS.
       clock_gate u_gate (
         .clk       (clk),
-        .enable    (load),
+        .enable    (beat_ready),
         .rst_n     (local_rst_n),
         .scan_en   (scan_en),
         .gated_clk (out_clk[lane])
       );
 
       always @(posedge out_clk[lane]) begin
-        out_data <= next_beat[64*lane +: 64];
+        if (load)
+          out_data <= next_beat[64*lane +: 64];
       end
 
       assign m_axis_tdata[64*lane +: 64] = out_data;

@@ -23,4 +23,19 @@ Global routing with timing repair:
 
 Routed parasitics cost 34 ps of setup against the tree estimate, and one repair round recovered it with no overflow.
 
-Detailed routing on 8 threads converged over its iterations (15,652, 2,403, 1,881, 1,421, then 18 and 10 violations). That run was then stopped and a new detailed route started on a changed input, which was still running when this record was written, so the lane has no final database, GDS or views yet, and none of the routed figures above is a sign-off figure. The log of the first run was overwritten by the second, so the counts here are those read off it while it ran.
+Detailed routing on 8 threads took 71 minutes (20 iterations, 19.8 GB) and stopped with 10 violations that its last eleven iterations could not move:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:pw_data[54] net:VDD
+       bbox = (144.4690, 143.2620) - (144.5580, 143.2960) on Layer M6
+   violation type: Metal Spacing
+       srcs: net:u_memory/bank\[1\].u_sram.read_data\[0\] inst:u_memory/bank\[0\].u_sram.u_macro
+       bbox = (16.8040, 42.2880) - (16.8280, 42.3360) on Layer M4
+
+Five were east-edge pins on M6 next to a supply strap. The pin placement kept the layer's minimum spacing (32 nm) from the straps, but a strap 288 nm wide needs 72 nm by the spacing table. The pin script now clears each strap by the spacing that its width asks for, and the cluster's strap offsets clear the lane pins the same way.
+
+The other five were the lowest output pin (``rd_out[0]``, 48 nm above the SRAM's bottom edge) of each SRAM that stands on another one. Abutted, the pin's wire lies inside the M4 spacing of the SRAM below, which no routing can change. The SRAMs of a column now stand two M4 tracks (96 nm) apart.
+
+Both fixes change the floorplan, so the lane was run again from synthesis. The routed figures of that run are in the run table.

@@ -9,6 +9,19 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Clock gates and lanes form the builder's macro tree, in groups of four within 40 um. The
+# builder's own diameter for this die is 324 um, which hangs gates from across the die on
+# one leaf buffer (1.7 pF, 2.5 ns slew at SS).
+set clock_macro_cluster_size 4
+set clock_macro_cluster_diameter 40
+
+# Register trunk
+# Each trunk buffer adds about 20 ps at SS. The trunk stops within half of that of the lanes'
+# registers.
+set trunk_buffer BUFx4_ASAP7_75t_L
+set trunk_step 20
+set trunk_stage_limit 24
+
 # Clock gates early by more than these at both corners, ps, get a delay buffer
 set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_early_limit {10 6}

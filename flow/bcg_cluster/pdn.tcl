@@ -13,11 +13,12 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Collect the lane pins on one layer as intervals across the layer's direction
-# Each interval is widened by the clearance that the lane keeps between its pins and straps.
-proc lane_pin_intervals {layer_name {rows {south north}}} {
+# Each interval is widened by the spacing that a strap of the given width needs from a pin.
+proc lane_pin_intervals {layer_name strap_width {rows {south north}}} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set width [ord::microns_to_dbu $strap_width]
+    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing $width $width]}]
     set middle [expr {[[$block getDieArea] yMax] / 2}]
     set intervals {}
     foreach inst [$block getInsts] {
@@ -85,7 +86,7 @@ add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 # M5 columns clear of the lanes' channel pins
 set count [expr {int(ceil($core_width / $strap_pitch))}]
 set offset [clear_offset M5 $core_x $m5_strap_width $m5_strap_spacing $strap_pitch $count \
-    [lane_pin_intervals M5]]
+    [lane_pin_intervals M5 $m5_strap_width]]
 add_pdn_stripe -grid cluster -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $strap_pitch -offset $offset
 puts [format "Power grid: M5 straps from offset %.3f" $offset]
@@ -95,14 +96,14 @@ puts [format "Power grid: M5 straps from offset %.3f" $offset]
 # ground below power.
 set count [expr {int(floor(($middle - $core_y) / $strap_pitch))}]
 set offset [clear_offset M6 $core_y $m6_strap_width $m6_strap_spacing $strap_pitch $count \
-    [lane_pin_intervals M6 south]]
+    [lane_pin_intervals M6 $m6_strap_width south]]
 add_pdn_stripe -grid cluster -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $strap_pitch -offset $offset -number_of_straps $count
 puts [format "Power grid: %d M6 straps in the south half from offset %.3f" $count $offset]
 set north_start [expr {$core_y + $count * $strap_pitch}]
 set count [expr {int(ceil(($core_y + $core_height - $north_start) / $strap_pitch))}]
 set offset [clear_offset M6 $north_start $m6_strap_width $m6_strap_spacing $strap_pitch $count \
-    [lane_pin_intervals M6 north]]
+    [lane_pin_intervals M6 $m6_strap_width north]]
 set offset [expr {$offset + $north_start - $core_y}]
 add_pdn_stripe -grid cluster -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $strap_pitch -offset $offset -number_of_straps $count -starts_with GROUND

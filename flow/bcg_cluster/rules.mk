@@ -12,7 +12,7 @@ cluster_rtl := $(filter-out rtl/bcg_lane.v,$(sort $(wildcard rtl/*.v)))
 cluster_lane_db ?= build/bcg_lane/6_place.odb
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-pdn cluster-pins \
-	cluster-global-place cluster-place cluster-check ci-cluster cluster-image clean-cluster
+	cluster-global-place cluster-place cluster-check ci-cluster cluster-image cluster-final-image clean-cluster
 
 cluster-views: $(cluster_views)/bcg_lane_SS.lib $(cluster_views)/bcg_lane_TT.lib \
 	$(cluster_views)/bcg_lane_FF.lib
@@ -101,6 +101,10 @@ ci-cluster: $(cluster_dir)/5_global_place.odb
 # The layout viewer draws without a display on Qt's offscreen platform.
 cluster-image: $(cluster_dir)/6_place.odb
 	$(cluster_env) QT_QPA_PLATFORM=offscreen $(openroad) flow/bcg_cluster/image.tcl
+
+# Picture of the finished cluster
+cluster-final-image: $(cluster_dir)/final.odb
+	$(cluster_env) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(openroad) flow/bcg_cluster/image.tcl
 
 clean-cluster:
 	rm -rf $(cluster_dir)

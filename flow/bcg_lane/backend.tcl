@@ -9,6 +9,11 @@ set clock_wire_layer M5
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Clock gates form the builder's macro tree, in groups of four within 84 um, which is the
+# builder's own choice for the lane's outline.
+set clock_macro_cluster_size 4
+set clock_macro_cluster_diameter 84
+
 # Clock gates early by more than these at both corners, ps, get a delay buffer
 set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_early_limit {10 6}

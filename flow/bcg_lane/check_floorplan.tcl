@@ -40,6 +40,7 @@ figure "height in half M6 pitches" [expr {double($height) / ($m6_pitch / 2)}] "o
     [expr {$height % ($m6_pitch / 2) == 0 && ($height / ($m6_pitch / 2)) % 2 == 1}]
 
 # Utilization of cells, taps and SRAMs over the core
+# Fillers of the finished layout are left out.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
@@ -47,6 +48,7 @@ set cells 0
 set flavours {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     incr cells
@@ -103,7 +105,7 @@ foreach inst $srams {
     }
     foreach other [$block getInsts] {
         set master [$other getMaster]
-        if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|TAPCELL)} [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(BUF|INV|HB|TIE|TAPCELL|FILLER)} [$master getName]]} continue
         set cell [$other getBBox]
         if {[$cell xMin] >= [$box xMax] && [$cell xMax] <= [$box xMax] + $gap &&
             [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {

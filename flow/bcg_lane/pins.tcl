@@ -8,11 +8,11 @@ set east_groups {clk {gq_* gr_*} pw_* {sc_* cmd_* ps_* st_*} {nz_* ld_* xo_*}}
 set north_groups {rst_n scan_en scan_in* scan_out*}
 
 # List the free tracks of a pin layer along one edge
-# A track is taken only if a pin on it clears every supply strap of that layer.
+# A track is taken only if a pin on it clears every supply strap of that layer by the
+# spacing that the strap's width asks for, which is wider than the layer's minimum.
 proc free_tracks {layer_name axis low high} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set half_width [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set straps {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} continue
@@ -20,9 +20,11 @@ proc free_tracks {layer_name axis low high} {
             foreach box [$wire getWires] {
                 if {[$box getTechLayer] ne $layer} continue
                 if {$axis eq "y"} {
-                    lappend straps [list [$box yMin] [$box yMax]]
+                    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing [$box getDY] [$box getDX]]}]
+                    lappend straps [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
                 } else {
-                    lappend straps [list [$box xMin] [$box xMax]]
+                    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing [$box getDX] [$box getDY]]}]
+                    lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
                 }
             }
         }
@@ -34,7 +36,7 @@ proc free_tracks {layer_name axis low high} {
         if {$position < [ord::microns_to_dbu $low] || $position > [ord::microns_to_dbu $high]} continue
         set clear 1
         foreach strap $straps {
-            if {$position + $half_width > [lindex $strap 0] && $position - $half_width < [lindex $strap 1]} {
+            if {$position > [lindex $strap 0] && $position < [lindex $strap 1]} {
                 set clear 0
                 break
             }

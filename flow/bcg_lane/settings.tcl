@@ -25,6 +25,11 @@ set sram_columns {3 3 2}
 set sram_orientation MY
 set sram_access_gap 4.0
 
+# Stack the SRAMs two M4 tracks apart
+# The lowest pin of a fakeram sits 48 nm above its bottom edge, so abutted SRAMs leave the
+# wire on that pin inside the spacing of the SRAM below.
+set sram_stack_gap 0.096
+
 # Taps at the kit's well-tie distance
 set tap_distance 25
 
