@@ -205,7 +205,8 @@ module noc_tx (
 
       // Open the gate on registered state alone and let m_axis_tready select
       // the data. With the enable on m_axis_tready, the input budget and the
-      // gate's early clock left the gating check 55 ps short at SS.
+      // gate's early clock left the gating check 55 ps short at SS. The gate
+      // opens only with beat_ready, so the select leaves it out.
       clock_gate u_gate (
         .clk       (clk),
         .enable    (beat_ready),
@@ -215,7 +216,7 @@ module noc_tx (
       );
 
       always @(posedge out_clk[lane]) begin
-        if (load)
+        if (m_axis_tready | ~out_valid)
           out_data <= next_beat[64*lane +: 64];
       end
 

@@ -79,3 +79,27 @@ The output stage's gates now open whenever a beat is formed (``beat_ready``, fro
      - more than 6,643
      - 4,130
      - 2,901
+
+Global route and the lane pin slew
+----------------------------------
+
+The same structure on a lane placed again (new pin tracks and SRAM gap) reached global routing at −11.8 ps, again from ``m_axis_tready``, now through the enable logic to the data inputs of the output stage:
+
+.. code-block:: text
+
+   1296.31 ^ m_axis_tready (in)
+   1314.37 v u_noc_tx/_4405_/Y (NOR2x2_ASAP7_75t_L)
+   1363.55 v u_noc_tx/_4453_/Y (AO21x2_ASAP7_75t_L)
+   ... three buffers over the 256 output registers ...
+   1544.70 v u_noc_tx/_7424_/D (SDFHx1_ASAP7_75t_L)
+    -11.77   slack (VIOLATED)
+
+Because the output stage's gates open only with ``beat_ready``, its registers now select on ``m_axis_tready | ~out_valid`` and leave ``beat_ready`` out, which takes one gate off the path. The bench and the four-state check passed unchanged.
+
+That run also showed 155 ps of slew at SS on the lane clock pins, where one buffer drove all four (107 fF). Each lane pin now has a buffer of its own beside it.
+
+.. code-block:: text
+
+   Timing after cts at SS: setup WNS 10.2 ps TNS 0.0 ps, hold WNS 5.1 ps TNS 0.0 ps
+   Timing after global_route at SS: setup WNS 5.4 ps TNS 0.0 ps, hold WNS 5.1 ps TNS 0.0 ps
+   Timing after global_route at FF: setup WNS 163.3 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps

@@ -2,7 +2,9 @@
 
 # Hang the lanes on a branch of their own
 # The four lane clock pins sit at the inner corners of the lanes, around the centre of the
-# die. One buffer at the clock pin drives a wire up the spine to a buffer among them.
+# die. One buffer at the clock pin drives a wire up the spine to a buffer among them, and that
+# drives one buffer beside each lane pin. A lane pin loads a buffer as much as 40 registers
+# do, and one buffer for all four gave 155 ps of slew at SS.
 set clock_pin [[$block findBTerm clk] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set pin_y [expr {[$clock_pin yMax] + [ord::microns_to_dbu 2.0]}]
@@ -32,7 +34,16 @@ set centre [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buff
 $centre setLocation $centre_x $centre_y
 $centre setPlacementStatus PLACED
 foreach iterm $partition_clock_pins {
-    $iterm connect $lane_net
+    set name [[$iterm getInst] getName]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_$name]
+    [$buffer findITerm A] connect $lane_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
 puts [format "Clock tree: lanes on their own branch, from (%.1f, %.1f) to (%.1f, %.1f)" \
     [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] \
