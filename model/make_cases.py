@@ -197,6 +197,31 @@ def half_step():
     return case
 
 
+def limits():
+    system = systems.limits()
+    case = Case("limits", system)
+    case.solve(True, 10, f32(1e-6), f32(1e-30), f32(1e-6))
+    case.run()
+    expect(case, 0, cluster.CONVERGED, 1, 2)
+
+    # Stop on a solve that misses the flush, the exponent of 32 or the carried row sum
+    record = case.model.solves[0]
+    if record["alpha"] != f32(0.5):
+        raise SystemExit(f"limits: alpha is {record['alpha']:08x}, not 0.5")
+    for lane in range(cluster.LANES):
+        base = lane * cluster.LANE_ROWS
+        for i in systems.FLUSH_ROWS:
+            if record["x"][base + i] & 0x7FFFFFFF:
+                raise SystemExit(f"limits: x of row {base + i} is not flushed to zero")
+        for i in systems.LOW_ROWS:
+            if (record["x"][base + i] >> 23) & 0xFF != 32:
+                raise SystemExit(f"limits: x of row {base + i} does not have a biased exponent of 32")
+        for i in systems.CARRY_ROWS:
+            if record["x"][base + i] != f32(0.5):
+                raise SystemExit(f"limits: x of row {base + i} is not 0.5")
+    return case
+
+
 def rho_cases():
     # Set the rho threshold between the first two rho values
     system = systems.small(3)
@@ -416,7 +441,7 @@ def packet_errors():
 
 
 def main():
-    builders = [workload, conflicts, alpha_breakdown, half_step, rho_cases, omega_breakdown, nan_omega,
+    builders = [workload, conflicts, alpha_breakdown, half_step, limits, rho_cases, omega_breakdown, nan_omega,
                 iteration_limit, converge_first, converge_at_start, two_solves, packet_errors, special_values,
                 infinite_entries]
     began = time.time()

@@ -282,6 +282,39 @@ def overflow(seed=6, row=700, column=5):
     return System("overflow", rows, b, [0] * ROWS, [ONE] * ROWS)
 
 
+CARRY_ROWS = [20, 21]
+FLUSH_ROWS = [24, 25, 26, 27]
+LOW_ROWS = [28, 29, 30, 31]
+JUST_BELOW_ONE = 0x3F7FFFFF
+
+
+def limits(seed=15):
+    """Return A = 2I with d = 1, where alpha is 0.5 and x = b/2 exactly after one iteration.
+
+    In every lane, the carry rows sum 1 + (1 - 2**-24) in the second adder level, which rounds
+    up to 2 with a carry out of the significand. x of the flush rows falls below 2**-126 and is
+    flushed to zero, and x of the low rows has a biased exponent of 32.
+    """
+    rng = random.Random(seed)
+    two = fp32.from_float(2.0)
+    rows = [[(two, row)] for row in range(ROWS)]
+    b = random_vector(rng, -1.0, 1.0)
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+
+        # Place 1 and 1 - 2**-24 as partial sums 0 and 2
+        for i in CARRY_ROWS:
+            row = base + i
+            rows[row] = [(ONE, row), (0, row), (JUST_BELOW_ONE, row)]
+            b[row] = ONE
+
+        # Give b a biased exponent of 1 or 33, so b/2 has 0 or 32
+        for number, i in enumerate(FLUSH_ROWS + LOW_ROWS):
+            exponent = 1 if i in FLUSH_ROWS else 33
+            b[base + i] = ((number % 2) << 31) | (exponent << 23) | rng.randrange(1 << 23)
+    return System("limits", rows, b, [0] * ROWS, [ONE] * ROWS)
+
+
 # Exact FP32 values
 
 INFINITY = fp32.POSITIVE_INFINITY

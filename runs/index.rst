@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something has a record in this folder. Figures at SS include 5% derates and 33 ps of setup uncertainty. Placement-stage figures use ideal clocks and estimated parasitics. Area is the placed standard-cell area, SRAMs aside.
+Every run that decided something has a record in this folder, named in the last column by its title. Figures at SS include 5% derates and 33 ps of setup uncertainty. Placement-stage figures use ideal clocks and estimated parasitics, and runs marked as trials ran in a scratch folder on lane views from an unfinished lane, so their figures are estimates. Sign-off figures are the ``signoff`` command's, on extracted parasitics. Area is the placed standard-cell area, SRAMs aside.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Every run that decided something has a record in this folder. Figures at SS incl
      - 0
      - not run
      - not recorded
-     - ``lane_place.rst``
+     - *Lane placement*
    * - lane, final placement
      - bcg_lane
      - detailed placement
@@ -35,7 +35,7 @@ Every run that decided something has a record in this folder. Figures at SS incl
      - 0
      - not run
      - 5,343 um² synthesized, 49.4% placed
-     - ``lane_place.rst``
+     - *Lane placement*
    * - lane, clock tree
      - bcg_lane
      - clock tree with repair
@@ -45,7 +45,7 @@ Every run that decided something has a record in this folder. Figures at SS incl
      - not run
      - not run
      - 51% utilization
-     - ``lane_route.rst``
+     - *Lane clock tree and routing*
    * - lane, global route
      - bcg_lane
      - global route with repair
@@ -54,8 +54,28 @@ Every run that decided something has a record in this folder. Figures at SS incl
      - +17.1 ps SS, +7.3 ps FF
      - 0
      - not run
-     - not recorded
-     - ``lane_route.rst``
+     - 51% utilization
+     - *Lane clock tree and routing*
+   * - lane, first detailed route
+     - bcg_lane
+     - detailed route, 20 iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 10 router violations
+     - 51% utilization
+     - *Lane clock tree and routing*
+   * - lane, pins and SRAM gap fixed
+     - bcg_lane
+     - global route with repair
+     - +4.3 ps
+     - 0
+     - +15.2 ps SS, +7.9 ps FF
+     - 0
+     - see the final row
+     - 51% utilization
+     - *Lane clock tree and routing*
    * - cluster, scan budget trial
      - bcg_cluster
      - detailed placement
@@ -65,7 +85,7 @@ Every run that decided something has a record in this folder. Figures at SS incl
      - 6,456
      - not run
      - not recorded
-     - ``cluster_place.rst``
+     - *Cluster placement*
    * - cluster, final placement
      - bcg_cluster
      - detailed placement
@@ -75,6 +95,56 @@ Every run that decided something has a record in this folder. Figures at SS incl
      - 0
      - not run
      - 6,463 um² synthesized, top's own
-     - ``cluster_place.rst``
+     - *Cluster placement*
+   * - cluster, stock tree (trial)
+     - bcg_cluster
+     - clock tree, hold repair stopped
+     - −110.6 ps before repair
+     - −803.7 ps
+     - RSZ-0060 after 6,643 buffers
+     - not run
+     - not run
+     - not recorded
+     - *Cluster clock tree*
+   * - cluster, lane branch and trunk (trial)
+     - bcg_cluster
+     - clock tree with repair
+     - −51.6 ps
+     - −191.6 ps
+     - +5.1 ps SS, +4.6 ps FF
+     - not run
+     - not run
+     - 4,130 hold buffers
+     - *Cluster clock tree*
+   * - cluster, output gates on registered state (trial)
+     - bcg_cluster
+     - global route with repair
+     - −11.8 ps
+     - −361.6 ps
+     - +4.9 ps SS, +2.5 ps FF
+     - 0
+     - not run
+     - 4,221 hold buffers
+     - *Cluster clock tree*
+   * - cluster, tready as the last select, a buffer per lane pin (trial)
+     - bcg_cluster
+     - global route with repair
+     - +5.4 ps
+     - 0
+     - +5.1 ps SS, +5.0 ps FF
+     - 0
+     - not run
+     - 4,289 hold buffers
+     - *Cluster clock tree*
+   * - lane, routed and signed-off run
+     - bcg_lane
+     - GDS, views and sign-off run
+     - +21.4 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0 router violations, DRC sample clean
+     - 51.5% utilization, 6,257 um² cells
+     - *Lane sign-off run*
 
-Sign-off and checks of the project's own are recorded in ``mutants.rst`` and ``xcheck.rst``.
+Sign-off checks and the project's own checks are recorded in *Mutants, first draw* and *Four-state reset check*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

@@ -129,10 +129,11 @@ dict for {bank inst} $banks {
         set orientation R0
         set x [expr {$spine_east - $bank_width}]
     }
+    set stack_gap [expr {$place * $bank_stack_gap}]
     if {$row eq "south"} {
-        set y [expr {$channel_south - ($place + 1) * $bank_height}]
+        set y [expr {$channel_south - ($place + 1) * $bank_height - $stack_gap}]
     } else {
-        set y [expr {$channel_north + $place * $bank_height}]
+        set y [expr {$channel_north + $place * $bank_height + $stack_gap}]
     }
     set name [$inst getName]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact \

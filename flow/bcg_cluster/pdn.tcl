@@ -83,10 +83,12 @@ define_pdn_grid -name cluster -voltage_domains CORE -pins M9
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 
-# M5 columns clear of the lanes' channel pins
+# M5 columns clear of the lanes' channel pins and of the west edge
+# The vias under a column at the west edge land on M4 beside the sideband and scan pins.
 set count [expr {int(ceil($core_width / $strap_pitch))}]
+set west_band [list 0 [ord::microns_to_dbu $west_strap_keepout]]
 set offset [clear_offset M5 $core_x $m5_strap_width $m5_strap_spacing $strap_pitch $count \
-    [lane_pin_intervals M5 $m5_strap_width]]
+    [concat [lane_pin_intervals M5 $m5_strap_width] [list $west_band]]]
 add_pdn_stripe -grid cluster -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $strap_pitch -offset $offset
 puts [format "Power grid: M5 straps from offset %.3f" $offset]

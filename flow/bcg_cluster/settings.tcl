@@ -37,12 +37,16 @@ set utilization_target 0.53
 set tap_distance 25
 
 # Gather banks stand against the lanes with a pin-access gap in front
+# The two banks of a lane stand two M4 tracks apart, because the lowest pin of a fakeram sits
+# 48 nm above its edge and its wire would lie inside the spacing of an abutted neighbour.
 set bank_access_gap 4.0
+set bank_stack_gap 0.096
 
 # Power grid
 # M5 and M6 straps take the lanes' M6 pitch. M7 joins the lanes' M6 supply pins and the
 # spine's M6 straps to the M8 and M9 mesh.
 set strap_pitch 5.376
+set west_strap_keepout 1.0
 set m5_strap_width 0.120
 set m5_strap_spacing 0.072
 set m6_strap_width 0.288

@@ -169,7 +169,7 @@ class Systems(unittest.TestCase):
     def test_first_beats_conflict_free(self):
         # Keep the latency probe's first request of a pass free of conflicts
         for system in [systems.workload(), systems.conflicts(), systems.small(3), systems.blocks(),
-                       systems.identity(), systems.overflow()]:
+                       systems.identity(), systems.overflow(), systems.limits()]:
             for banks in systems.beat_banks(system.packet)[:2]:
                 self.assertEqual(len(set(banks)), 4, system.name)
 
@@ -204,6 +204,23 @@ class Solves(unittest.TestCase):
         self.assertEqual(record["x"], system.b)
         self.assertEqual((status["cause"], status["iterations"], status["passes"]), (1, 1, 2))
         self.assertEqual((status["alpha"], status["omega"], status["latency"]), (F(1.0), 0, 5))
+
+    def test_exponent_limits(self):
+        system = systems.limits()
+        model = cluster.run_stream(stream_for(system, True, 10, F(1e-6)), system.packet)
+        record = model.solves[0]
+        self.assertEqual((record["cause"], record["alpha"]), (cluster.CONVERGED, F(0.5)))
+
+        # Check the carried row sum, the flush and the exponent of 32 row by row
+        for lane in range(4):
+            base = 512 * lane
+            for i in systems.CARRY_ROWS:
+                self.assertEqual(cluster.row_sum(system.rows[base + i], system.b), F(2.0))
+                self.assertEqual(record["x"][base + i], F(0.5))
+            for i in systems.FLUSH_ROWS:
+                self.assertEqual(record["x"][base + i], system.b[base + i] & NEGATIVE_ZERO)
+            for i in systems.LOW_ROWS:
+                self.assertEqual(record["x"][base + i], system.b[base + i] - (1 << 23))
 
     def test_refused_start(self):
         system = systems.identity()
