@@ -6,6 +6,14 @@ create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Scan enable
+# Functional mode holds scan_en low. The flow leaves it free, so that placement and repair
+# also see the shift paths through the scan-enable pins; sign-off's functional mode sets
+# scan_held and times the cluster with scan off.
+if {[info exists scan_held]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

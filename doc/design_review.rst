@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, and the clock tree runs added A4. Each row names the test or run that covers it. Where a row says *not built yet*, the covering run belongs to a later stage of the flow and has not been made.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, and the clock tree runs added A4. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - The first iteration reads SRAM words that nothing wrote. x += omega·s^ in the first SPMV1 uses an unwritten s, and from an all-ones start s is NaN, so all of x becomes NaN. With x0 zero, x keeps old data, and no phase writes r^. A bench with zero-filled memories passes while gate-level simulation fails.
      - high
      - INIT writes r^, p, p^ and rho, and writes x with zeros when x0 is zero. The first SPMV1 skips its x update by write enable.
-     - bench runs ``workload`` (x0 loaded), ``conflicts`` (x0 zero), ``two_solves``; gate-level runs from random and all-ones starts (not run yet)
+     - bench runs ``workload`` (x0 loaded), ``conflicts`` (x0 zero), ``two_solves``; gate-level runs from random and all-ones starts (gatesim in both sign-off runs, passed)
    * - R2
      - A stop at the beta step sends x without its pending omega·s^, so x and the reported residual disagree. A rho threshold can fire one pass before (r,r) would show convergence.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A register that only reset sets, behind a clock gate whose enable starts low, keeps its power-up value through reset, so a pass hangs or overruns.
      - medium
      - The clock-gate wrapper opens while the local reset is asserted, and the minimum reset length allows for it.
-     - bench runs ``reset_burst`` from random and all-ones starts at the minimum length; the four-state check ``tests/xcheck``; gate-level runs (not run yet)
+     - bench runs ``reset_burst`` from random and all-ones starts at the minimum length; the four-state check ``tests/xcheck``; gate-level runs (gatesim in both sign-off runs, passed)
    * - R7
      - A registered ready on both sides of a lane interface overwrites a request in flight at the first bank conflict, or halves the gather rate. A registered ``m_axis_tready`` repeats a beat or sends every other cycle.
      - high
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A lane sized at 53% from its first synthesis reads 56% placed and 57 to 61% routed after scan, taps, the tree and repair.
      - medium
      - The lane is sized as (SRAM area + 1.25 x synthesized cell area + taps) / 0.53, judged on the routed lane.
-     - ``flow/bcg_lane/check_floorplan.tcl`` on the placed lane (49.4% placed); the routed figure is not built yet
+     - ``flow/bcg_lane/check_floorplan.tcl`` on the placed lane (49.4%) and, through ``make targets``, on the routed lane (51.5%)
    * - R9
      - Mirrored lanes put pins off the top's tracks, and no origin fixes both M4 and M6.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - The NoC output budget of 722 ps leaves about 356 ps for clock insertion, clock-to-output, buffer and wire. If the top's balanced tree inserts 250 ps at the slow corner, about 106 ps remain for the data path.
      - high
      - Port budgets count from the mean clock arrival at the port registers, which sign-off reads from the built tree, so the insertion delay is not charged to the data path. The NoC port registers sit at the pins, and their clock arrival must stay within 30 ps of the mean.
-     - not built yet: the cluster clock tree and its sign-off timing
+     - cluster sign-off run, clocks check: every port register within 30 ps of the mean arrival at SS, TT and FF (passed)
    * - A2
      - A reset in the middle of a packet leaves both streams without agreed framing: the cluster may take a nonzero as a header, and a cut SOLUTION never sends ``tlast``.
      - high

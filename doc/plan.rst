@@ -222,7 +222,7 @@ The lane is sized by its routed utilization of 53%, counting cells, taps and SRA
 
 Every lane port is registered inside the lane, and its budget is 60% of the period outside the lane and 40% inside, in both modes, one set for all four placements. The cluster's scan ports keep 30% of the period outside. The NoC ports keep 65% (722 ps) outside, which leaves about 356 ps from the pin to the first register after the 33 ps uncertainty. Because sign-off counts port budgets from the mean clock arrival at the port registers, the clock insertion delay is not charged to that path, but the port registers must keep their clock arrival within 30 ps of the mean.
 
-Each scan chain inverts at every stage, because the ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops delivers its data inverted. The chains of one block differ by at most one flop: the lane has four of 1,398 or 1,399, and the cluster's own logic four of 1,535 or 1,536.
+Each scan chain inverts at every stage, because the ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops delivers its data inverted. The chains of one block differ by at most one flop: the lane has four of 1,398 or 1,399, and the cluster's own logic four of 1,298 or 1,299.
 
 Scan and clock gating
 ---------------------
@@ -230,6 +230,11 @@ Scan and clock gating
 Every flip-flop is on a scan chain. Each lane carries four chains and the cluster's own logic four more, balanced by length. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
 No clock-gate enable depends on an input port in the same cycle. A gate's clock arrives ahead of its registers by the depth of its own subtree (about 160 ps at SS for 64 registers), and an input that keeps 65% of the period outside leaves no room for that. The NoC output stage therefore opens its gates on registered state, and ``m_axis_tready`` selects the held or the new beat at the registers' data inputs.
+
+RTL freeze
+----------
+
+The RTL is frozen. The last changes came from the cluster's clock tree runs: the NoC output stage opens its clock gates on registered state, and ``m_axis_tready`` selects the held or the new beat (review row A4). A later RTL change needs a reason from a report, a review row or a failing test.
 
 Clock trees
 -----------

@@ -88,13 +88,13 @@ if {$level eq "flat"} {
 }
 
 # Read the constraints of the mode
-# The port budgets count from the registers' clock arrival on the built tree. The lane's own
+# The port budgets count from the registers' clock arrival on the built tree. Each level's
 # functional mode holds scan_en low, as sign-off does.
 set clock_tree_built 1
+if {$mode eq "func"} {
+    set scan_held 1
+}
 if {$level eq "lane"} {
-    if {$mode eq "func"} {
-        set scan_held 1
-    }
     read_sdc [input_file LANE_SDC constraints/bcg_lane.$mode.sdc]
 } elseif {$level eq "cluster"} {
     read_sdc [input_file CLUSTER_SDC constraints/bcg_cluster.$mode.sdc]

@@ -146,5 +146,15 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router violations, DRC sample clean
      - 51.5% utilization, 6,257 um² cells
      - *Lane sign-off run*
+   * - cluster, routed and signed-off run
+     - bcg_cluster
+     - GDS and sign-off run
+     - −89.5 ps (``scan_en`` in func)
+     - −763 ps
+     - −12.3 ps SS, −3.0 ps FF
+     - 0
+     - 10 router markers
+     - 33,696 cells, 88% of the core with the lanes and banks
+     - *Cluster routing and sign-off run*
 
 Sign-off checks and the project's own checks are recorded in *Mutants, first draw* and *Four-state reset check*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

@@ -11,6 +11,7 @@ gds = "build/bcg_cluster/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/bcg_cluster.func.sdc"]
+vars = { scan_held = "1" }
 
 [[mode]]
 name = "shift"

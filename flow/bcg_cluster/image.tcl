@@ -8,5 +8,5 @@ file mkdir $build_dir/images
 # Draw cells, macros, pins and signal wires without the supply grid and fill
 set image $build_dir/images/$stage.png
 save_image -resolution 0.25 -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} -display_option {Instances/Physical/Fill cell false} $image
+    -display_option {Nets/Ground false} -display_option {{Instances/Physical/Fill cell} false} $image
 puts "Image: wrote $image"

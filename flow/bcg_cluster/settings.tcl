@@ -44,7 +44,10 @@ set bank_stack_gap 0.096
 
 # Power grid
 # M5 and M6 straps take the lanes' M6 pitch. M7 joins the lanes' M6 supply pins and the
-# spine's M6 straps to the M8 and M9 mesh.
+# spine's M6 straps to the M8 and M9 mesh. The column west of the first M5 strap is kept
+# clear, because the strap's vias land on M4 beside the sideband and scan pins. The mesh
+# runs at twice the M7 pitch, because at four times it the workload's drop reached 2.58%
+# inside the lanes against the cluster's 2%.
 set strap_pitch 5.376
 set west_strap_keepout 1.0
 set m5_strap_width 0.120
@@ -56,7 +59,7 @@ set m7_strap_spacing 0.160
 set m7_strap_pitch 10.752
 set mesh_width 1.600
 set mesh_spacing 0.800
-set mesh_pitch 21.504
+set mesh_pitch 10.752
 
 # Pins
 # The NoC row takes every second free M5 track of the spine's south edge. The sideband and

@@ -4,11 +4,11 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 ![Routed cluster](runs/images/cluster_final.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have a whole `signoff run` verdict. @@VERDICT@@ The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
+**The design is not signed off.** Both levels are routed to GDS and have a whole `signoff run` verdict. The lane's run misses one electrical item (slew on three pins, two bare scan ports). The cluster's run misses slack, electrical, static drop, routing, LVS and the RTL match; the routing and LVS misses come from two floorplan faults, and these and the drop are fixed in the scripts but not yet rebuilt. The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` at commit @@COMMIT@@ unless the row names another. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at FF.
+Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at FF.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -16,18 +16,18 @@ Figures come from the runs recorded in `runs/` at commit @@COMMIT@@ unless the r
 | Gather latency, farthest bank, no conflicts | at most 8 | 5 (bench probe), 5 for all 32 lane and bank pairs (crossbar bench) | bench `+test=workload`; `tests/crossbar` |
 | Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
 | Lane setup and hold slack, both modes | at least 0 | +21.4 ps setup, +2.5 ps hold | *Lane sign-off run* |
-| Cluster setup and hold slack, both modes | at least 0 | @@CLUSTER_SLACK@@ | *Cluster sign-off run* |
-| Flat timing across both levels | reported | @@FLAT@@ | *Flat timing* |
+| Cluster setup and hold slack, both modes | at least 0 | hold −12.3 ps at SS and −3.0 ps at FF, both at `scan_in[19]`; setup missed by 89.5 ps at SS in the functional mode (73 endpoints), worst on `scan_en` paths, which that mode now holds low | *Cluster sign-off run* |
+| Flat timing across both levels | reported | within 2.9 ps of the lane alone and 0.5 ps of the cluster alone | *Flat timing* |
 | Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` |
 | Lane utilization, routed | 53% | 51.5% | `make targets` |
 | Channel between lanes | at most 12 um | 11.872 um | `make targets` |
-| SLVT share | at most 25% of cells | lane 0%, cluster @@SLVT@@ | `make targets` |
-| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS, cluster @@IR@@ | both sign-off runs |
-| Workload power at TT | reported | lane 57.2 mW, cluster @@POWER@@ | both sign-off runs |
+| SLVT share | at most 25% of cells | lane 0%, cluster 0% | `make targets` |
+| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS, cluster 2.58% VDD, 2.47% VSS (missed) | both sign-off runs |
+| Workload power at TT | reported | lane 57.2 mW, cluster see *Cluster routing and sign-off run* | both sign-off runs |
 | Coverage | 90% lines and branches | 98.5% lines, 97.8% branches | `signoff --only coverage` in CI |
 | Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI |
 | Mutants, lane configuration | 26 of 30, 14 of 20 in control | 25 of 30 (missed) | *Lane sign-off run* |
-| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster @@SCAN@@ | `make scan-final` |
+| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops through the four lanes | `make scan-final` |
 | Four-state reset check | no unknown control output | 6 of 6 known after reset | `make xcheck` |
 
 ## Outlines
@@ -44,14 +44,14 @@ Figures come from the runs recorded in `runs/` at commit @@COMMIT@@ unless the r
 | Level | Estimate | Synthesized cells | Routed cells |
 | --- | --- | --- | --- |
 | `bcg_lane` | 25,000 | 42,069 (5,593 flops, 90 clock gates) | 47,119 |
-| `bcg_cluster`, own logic | 18,000 | @@CSYNTH@@ | @@CROUTED@@ |
-| cluster in all | 118,000 | @@ALLSYNTH@@ | @@ALLROUTED@@ |
+| `bcg_cluster`, own logic | 18,000 | 28,260 | 33,696 |
+| cluster in all | 118,000 | 196,536 | 222,172 |
 
 Each FP32 fused multiply-add unit synthesizes to about 6,600 cells, and a lane holds three of them, so the lane is 1.7 times the estimate. Both levels stay within the sign-off bar of 1.5 times their planned cells.
 
 ## RTL freeze
 
-The RTL is frozen at commit @@FREEZE@@. The last changes before the freeze came from the cluster's clock tree runs (review row A4): the NoC output stage opens its clock gates on registered state, and `m_axis_tready` selects the data. A later RTL change needs a reason from a report, a review row or a failing test.
+The RTL is frozen at commit c84bb75. The last changes before the freeze came from the cluster's clock tree runs (review row A4): the NoC output stage opens its clock gates on registered state, and `m_axis_tready` selects the data. A later RTL change needs a reason from a report, a review row or a failing test.
 
 ## Status
 
@@ -59,9 +59,12 @@ Closed: the specification and interface (`doc/`), the design review table with a
 
 Open, each in `signoff/pending` with its figure:
 
-@@OPEN@@
+- `bcg_lane:electrical`: slew of 0.336 ns against 0.32 ns on three pins in `u_memory`, and `scan_in[0]` and `scan_out[3]` meet logic without a buffer. A routed ECO made the router start over and was dropped, so the fix belongs in the placement stage.
+- `bcg_cluster:slack`, `bcg_cluster:electrical`, `bcg_cluster:ir`, `bcg_cluster:routing`, `bcg_cluster:lvs`, `bcg_cluster:rtl` and the cluster's other misses: see *Cluster routing and sign-off run* and `signoff/pending`. A cluster run with the floorplan, grid and constraint fixes was started and had not finished when this landed.
+- `bcg_cluster:levels`: the lane's whole run is not a PASS.
+- No routed ECO stage exists. The cluster's hold misses at `scan_in[19]` (12.3 ps) would need one, or a larger hold margin in the next run.
 
-`make signoff` has not been run from a clean checkout in one piece. The results above come from the same make targets, run stage by stage. The lane took about 95 minutes from synthesis to its views (detailed routing 65 minutes on 8 threads), and the cluster @@CTIME@@.
+`make signoff` has not been run from a clean checkout in one piece. The results above come from the same make targets, run stage by stage. The lane took about 95 minutes from synthesis to its views (detailed routing 65 minutes on 8 threads), and the cluster about 95 minutes from synthesis to GDS (detailed routing 75 minutes on 8 threads, beside other runs).
 
 ## Running
 
