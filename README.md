@@ -17,7 +17,7 @@ Figures come from the runs recorded in `runs/`, named in the last column by the 
 | Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
 | Lane setup and hold slack, both modes | at least 0 | +21.4 ps setup, +2.5 ps hold | *Lane sign-off run* |
 | Cluster setup and hold slack, both modes | at least 0 | hold −12.3 ps at SS and −3.0 ps at FF, both at `scan_in[19]`; setup missed by 89.5 ps at SS in the functional mode (73 endpoints), worst on `scan_en` paths, which that mode now holds low | *Cluster sign-off run* |
-| Flat timing across both levels | reported | within 2.9 ps of the lane alone and 0.5 ps of the cluster alone | *Flat timing* |
+| Flat timing across both levels | reported | setup +15.0 ps, hold −14.9 ps at SS and −3.0 ps at FF (the cluster's scan-input misses); within 2.9 ps of the lane alone and 0.5 ps of the cluster alone | *Flat timing* |
 | Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` |
 | Lane utilization, routed | 53% | 51.5% | `make targets` |
 | Channel between lanes | at most 12 um | 11.872 um | `make targets` |
