@@ -32,7 +32,14 @@ Missed, each with its figure in the pending list:
    fail registers: 1340 of 4206 registers' next states differ from the RTL
    note: 1125 registers of the RTL have no partner: u_crossbar.g_station[3].read_pointer[0], ...
 
-The shift mode met setup with about 3.1 ns to spare, and its only hold miss is the same ``scan_in[19]`` path. The RTL match could not pair 1,125 RTL registers with the final netlist's, among them the crossbar stations' FIFO pointers, and the cause was not found in this session. The bench passes on the synthesized and final netlists from random and all-ones starts, and the cluster's mutants pass. The checks still running when this record was written are not reported here.
+The shift mode met setup with about 3.1 ns to spare, and its only hold miss is the same ``scan_in[19]`` path. The RTL match could not pair 1,125 RTL registers with the final netlist's, among them the crossbar stations' FIFO pointers, and the cause was not found in this session. The bench passes on the synthesized and final netlists from random and all-ones starts, and the cluster's mutants pass. Equivalence of the final netlist with the synthesized one, structure, crossings, size and the outline goals passed. DRC, on the deck's sample of 238 of 1,190 windows, found 8 markers of two rules that stock blocks do not break, all at the west-edge scan pins:
+
+.. code-block:: text
+
+   fail rule/M4.AUX.3: 4 of 'M4 may not bend' at (0.12, 168.22) in bcg_cluster, ...
+   fail rule/M4.S.1: 4 of 'Min. vertical spacing between M4 : 24nm' at (0.15, 169.27) in bcg_cluster, ...
+   figures: power_mw=272.59 setup_slack_ns=-0.089486 hold_slack_ns=-0.012255 die_aspect_width=1.0231
+   SIGNOFF FAIL bcg_cluster (not signed off): 21 passed; failed: rtl, routing, ir, drc, lvs, slack, electrical; open: levels
 
 Fixes in the flow since this run
 --------------------------------

@@ -4,11 +4,11 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 ![Routed cluster](runs/images/cluster_final.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have a whole `signoff run` verdict. The lane's run misses one electrical item (slew on three pins, two bare scan ports). The cluster's run misses slack, electrical, static drop, routing, LVS and the RTL match; the routing and LVS misses come from two floorplan faults, and these and the drop are fixed in the scripts but not yet rebuilt. The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
+**The design is not signed off.** Both levels are routed to GDS and have a whole `signoff run` verdict. The lane's last whole run failed on mutants (25 of 30, before the bench case `limits`; a mutants run since catches 28 of 30) and has its electrical item open (slew on three pins, two bare scan ports). The cluster's run passes 21 checks and misses slack, electrical, static drop, routing, DRC, LVS and the RTL match; the routing, DRC and LVS misses come from two floorplan faults, and these, the drop and the functional-mode `scan_en` are fixed in the scripts but not yet rebuilt. The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at FF.
+Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built and signed off from commit 1a7d2db and the cluster was built from the same scripts and signed off at 4d37d7f; flat timing, the scan shift check, the target checks and the four-state check ran at a8d7294. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at FF.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -23,7 +23,7 @@ Figures come from the runs recorded in `runs/`, named in the last column by the 
 | Channel between lanes | at most 12 um | 11.872 um | `make targets` |
 | SLVT share | at most 25% of cells | lane 0%, cluster 0% | `make targets` |
 | Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS, cluster 2.58% VDD, 2.47% VSS (missed) | both sign-off runs |
-| Workload power at TT | reported | lane 57.2 mW, cluster see *Cluster routing and sign-off run* | both sign-off runs |
+| Workload power at TT | reported | lane 57.2 mW, cluster 272.6 mW with its four lanes | both sign-off runs |
 | Coverage | 90% lines and branches | 98.5% lines, 97.8% branches | `signoff --only coverage` in CI |
 | Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI |
 | Mutants, lane configuration | 26 of 30, 14 of 20 in control | 25 of 30 (missed) | *Lane sign-off run* |
@@ -60,7 +60,7 @@ Closed: the specification and interface (`doc/`), the design review table with a
 Open, each in `signoff/pending` with its figure:
 
 - `bcg_lane:electrical`: slew of 0.336 ns against 0.32 ns on three pins in `u_memory`, and `scan_in[0]` and `scan_out[3]` meet logic without a buffer. A routed ECO made the router start over and was dropped, so the fix belongs in the placement stage.
-- `bcg_cluster:slack`, `bcg_cluster:electrical`, `bcg_cluster:ir`, `bcg_cluster:routing`, `bcg_cluster:lvs`, `bcg_cluster:rtl` and the cluster's other misses: see *Cluster routing and sign-off run* and `signoff/pending`. A cluster run with the floorplan, grid and constraint fixes was started and had not finished when this landed.
+- `bcg_cluster:slack`, `bcg_cluster:electrical`, `bcg_cluster:ir`, `bcg_cluster:routing`, `bcg_cluster:drc`, `bcg_cluster:lvs` and `bcg_cluster:rtl`: see *Cluster routing and sign-off run* and `signoff/pending`. A cluster run with the floorplan, grid and constraint fixes was started and had not finished when this landed.
 - `bcg_cluster:levels`: the lane's whole run is not a PASS.
 - No routed ECO stage exists. The cluster's hold misses at `scan_in[19]` (12.3 ps) would need one, or a larger hold margin in the next run.
 
