@@ -52,3 +52,11 @@ The five survivors left could not be reached from the cluster's ports:
      - It only lets the early reduction start sooner. A copy of the RTL with it passed all nine runs at 10,248 cycles per iteration, and the specification gives no phase length that tight.
    * - ``command_pass`` held at 1
      - The sequencer always sends a lane its pass command before the MATRIX header is accepted. A copy of the RTL with it passed all nine runs.
+
+A second whole run, with the unread bits listed and the pending list brought up to date, started before the case ``limits`` was added:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bcg_lane (not signed off): 25 passed; failed: mutants; open: electrical
+
+The mutants figure above (28 of 30) comes from a run of that check alone after the case was added, so the lane has no whole run with it yet.
