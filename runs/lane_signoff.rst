@@ -59,4 +59,8 @@ A second whole run, with the unread bits listed and the pending list brought up 
 
    SIGNOFF FAIL bcg_lane (not signed off): 25 passed; failed: mutants; open: electrical
 
-The mutants figure above (28 of 30) comes from a run of that check alone after the case was added, so the lane has no whole run with it yet.
+A third whole run, with the case in the bench, left only the electrical item open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bcg_lane (not signed off): 26 passed; open: electrical
