@@ -158,15 +158,24 @@ $(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
 	$(call run_stage,views_TT,$@,$(lane_env) CORNER=TT,$(openroad) flow/views.tcl)
 
 # Every level to GDS, then sign-off and the own checks
-# The cluster is placed on the routed lane's views. Every step runs even when one before it
-# fails, and the target fails at the end if any did.
+# The cluster is placed on the routed lane's views. The lane's sign-off run goes on beside the
+# cluster's build, and the cluster's run starts once it has ended, since the cluster's run reads
+# the lane's verdict and power. Every step runs even when one before it fails, and the target
+# fails at the end if any did.
 signoff:
 	@failed=0; \
 	/usr/bin/time -f 'make signoff: bcg_lane to GDS and views in %e s' \
 	    $(MAKE) lane-place lane-backend $(lane_view_dir)/bcg_lane_TT.lib || failed=1; \
+	mkdir -p build/logs; \
+	( /usr/bin/time -f 'make signoff: bcg_lane sign-off run in %e s' \
+	    signoff run signoff/bcg_lane.toml -j 6 > build/logs/signoff_bcg_lane.log 2>&1; \
+	    echo $$? > build/logs/signoff_bcg_lane.rc ) & \
 	/usr/bin/time -f 'make signoff: bcg_cluster to GDS in %e s' \
 	    $(MAKE) cluster-place cluster-backend cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
-	signoff run signoff/bcg_lane.toml -j 8 || failed=1; \
-	signoff run signoff/bcg_cluster.toml -j 8 || failed=1; \
+	wait; \
+	tail -n 3 build/logs/signoff_bcg_lane.log; \
+	test "$$(cat build/logs/signoff_bcg_lane.rc)" = 0 || failed=1; \
+	/usr/bin/time -f 'make signoff: bcg_cluster sign-off run in %e s' \
+	    signoff run signoff/bcg_cluster.toml -j 8 || failed=1; \
 	$(MAKE) xcheck scan-final targets flat-timing || failed=1; \
 	exit $$failed

@@ -96,6 +96,42 @@ foreach iterm $sram_clock_pins {
         [ord::dbu_to_microns $best]]
     incr index
 }
+# Move stray registers to the nearest leaf
+# The builder's clusters can leave a register far from its leaf buffer (63 um in one run),
+# and that wire alone broke the clock slew limit at the typical corner. A register farther
+# from its leaf than the cluster diameter moves to the nearest leaf of the free register tree.
+set reach [ord::microns_to_dbu $clock_cluster_diameter]
+set moved 0
+dict for {leaf place} $leaves {
+    lassign $place leaf_x leaf_y
+    set net [[$leaf findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![$iterm isClocked]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance <= $reach} continue
+        set nearest $leaf
+        set best $distance
+        dict for {other other_place} $leaves {
+            lassign $other_place other_x other_y
+            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$other_distance < $best} {
+                set nearest $other
+                set best $other_distance
+            }
+        }
+        if {$nearest eq $leaf} continue
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        puts [format "Clock tree: %s moved from %s (%.1f um) to %s (%.1f um)" \
+            [[$iterm getInst] getName] [$leaf getName] [ord::dbu_to_microns $distance] \
+            [$nearest getName] [ord::dbu_to_microns $best]]
+        incr moved
+    }
+}
+puts "Clock tree: $moved stray registers moved to a nearer leaf"
+
 repair_clock_nets
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -175,6 +211,7 @@ report_stage cts_tree
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 
 # Join new cells to the supply nets and legalize
 global_connect

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_stage global_route_first
 
 # Repair slew and capacitance on the routed wires
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_design.rpt
@@ -27,6 +27,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/global_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt

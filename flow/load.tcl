@@ -41,3 +41,39 @@ proc prepare_design {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
 }
+
+# Put a buffer between every port and the logic
+# An input must reach only buffers or inverters, and an output must be driven by one, so that
+# the port sees one known pin and the logic behind it sees one known driver. Scan stitching
+# and repair can leave a port bare, so this runs after each of them; it buffers only bare
+# ports and leaves the others alone.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set buffered {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getName] eq $::clock_port} continue
+        set bare 0
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                    set bare 1
+                }
+            }
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        set name [string map {[ _ ] _} [$bterm getName]]
+        insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name portbuf_$name -net_name portnet_$name
+        lappend buffered [$bterm getName]
+    }
+    puts "Port buffers: [llength $buffered] bare ports buffered[expr {[llength $buffered] ? ": [join [lrange $buffered 0 9] {, }]" : ""}]"
+}

@@ -10,9 +10,14 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$main_suffix/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$main_suffix/H
 
+# Buffer the ports that scan stitching and synthesis left bare
+buffer_bare_ports
+
 # Repair slew, capacitance and fanout
+# The margins cover what the routed wires add to the placement estimate: without them the
+# routed slew on long nets was up to 14% over the library limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Size the new trees for timing
 # The trees that fanout repair builds start from the smallest buffer, and the scan enable

@@ -59,6 +59,10 @@ proc macro_lib {name {corner ""}} {
     return $::lib_dir/$name.lib
 }
 
+# Clock port, and the buffer put between a bare port and the logic
+set clock_port clk
+set port_buffer BUFx4_ASAP7_75t_$main_suffix
+
 # Hardened partitions that a level instantiates, none by default
 set partitions {}
 
@@ -66,6 +70,10 @@ set partitions {}
 # The core inset keeps the cell rails off the die edge, where they would become supply pins.
 set max_fanout 16
 set core_offset_x 0.0
+
+# Repair margins on the slew and capacitance limits, percent
+set slew_margin 20
+set cap_margin 10
 
 # Supply nets
 set power_net VDD

@@ -43,6 +43,12 @@ synth -top $design -flatten -noabc -run coarse:fine
 synth -top $design -noabc -run fine:check
 opt -purge
 
+# Name each flop after the register it holds
+# Flops that keep the RTL register's name let the final netlist be matched to the RTL
+# register by register; without this, memories and merged bits come out with generated names.
+splitnets
+yosys rename -wire -move-to-cell t:*DFF*
+
 # Map flops
 set dont_use_args {}
 foreach pattern $synth_dont_use_cells {

@@ -27,8 +27,10 @@ set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_early_limit {10 6}
 
 # Repair margins, ps
+# A scan input's hold path read 6.9 ps short at sign-off after a repair to 5 ps, so the
+# cluster keeps 15.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 15
 
 # Routing
 # The router clears what it can by about its 15th iteration, and later ones only repeat.

@@ -19,10 +19,10 @@ set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_early_limit {10 6}
 
 # Repair margins, ps
-# Hold inside a lane reads a few ps worse in flat timing than in the lane alone, so the lane
-# keeps a hold margin above the cluster's.
+# Hold inside a lane reads a few ps worse in flat timing than in the lane alone, and the
+# routed wires take a few more ps than the global-route estimate, so the lane keeps 12 ps.
 set setup_margin 10
-set hold_margin 8
+set hold_margin 12
 
 # Routing
 # The router clears what it can by about its 15th iteration, and later ones only repeat.
