@@ -46,16 +46,22 @@ proc prepare_design {} {
 # An input must reach only buffers or inverters, and an output must be driven by one, so that
 # the port sees one known pin and the logic behind it sees one known driver. Scan stitching
 # and repair can leave a port bare, so this runs after each of them; it buffers only bare
-# ports and leaves the others alone.
+# ports and leaves the others alone. An input's buffer takes all of the port's loads; an
+# output's buffer drives the port alone, so that logic which reads the same net is not routed
+# by way of the die edge. The buffer starts at the port, inside the core, and is legalized
+# with the other new cells.
 proc buffer_bare_ports {} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::port_buffer]
+    set core [$block getCoreArea]
     set buffered {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[$bterm getName] eq $::clock_port} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
         set bare 0
-        if {[$bterm getIoType] eq "INPUT"} {
+        if {$input} {
             foreach iterm [$net getITerms] {
                 if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
                     set bare 1
@@ -68,11 +74,26 @@ proc buffer_bare_ports {} {
             }
         }
         if {!$bare} continue
-        lassign [$bterm getFirstPinLocation] found x y
         set name [string map {[ _ ] _} [$bterm getName]]
-        insert_buffer -buffer_cell $::port_buffer -net [get_nets [$net getName]] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name portbuf_$name -net_name portnet_$name
+        set buffer [odb::dbInst_create $block $master portbuf_$name]
+        set port_net [odb::dbNet_create $block portnet_$name]
+        if {$input} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        } else {
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         lappend buffered [$bterm getName]
     }
     puts "Port buffers: [llength $buffered] bare ports buffered[expr {[llength $buffered] ? ": [join [lrange $buffered 0 9] {, }]" : ""}]"

@@ -25,8 +25,9 @@ set setup_margin 10
 set hold_margin 12
 
 # Routing
-# The router clears what it can by about its 15th iteration, and later ones only repeat.
-set route_threads 8
+# The router clears what it can by about its 15th iteration, and later ones only repeat. The
+# lane routes alone on the machine, so it takes 12 threads.
+set route_threads 12
 set route_iterations 20
 
 # Fill
