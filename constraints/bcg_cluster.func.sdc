@@ -56,3 +56,11 @@ set_input_delay {*}$outside -max [expr {0.30 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $period}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# The flow repairs the scan inputs' hold with a margin of their own. Their wires run from the
+# west edge into the crossbar and the banks, and the routed wires left one of them 12 ps
+# shorter of hold than the global-route estimate. Sign-off never sets the margin and reads
+# the minimum input delay as 0.
+if {[info exists ::scan_input_hold_margin]} {
+    set_input_delay {*}$outside -min [expr {-$::scan_input_hold_margin}] $scan_inputs
+}

@@ -27,10 +27,13 @@ set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_early_limit {10 6}
 
 # Repair margins, ps
-# A scan input's hold path read 6.9 ps short at sign-off after a repair to 5 ps, so the
-# cluster keeps 15.
+# A scan input's hold path read 6.9 ps short at sign-off after a repair to 5 ps. A margin of
+# 15 ps on every path needed more hold buffers than repair may add (RSZ-0060, at 6,763), so
+# the cluster keeps 8 ps on all paths and 15 ps on the scan inputs, which the functional
+# constraints apply in the flow alone.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 8
+set scan_input_hold_margin 15
 
 # Routing
 # The router clears what it can by about its 15th iteration, and later ones only repeat.
