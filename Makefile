@@ -177,5 +177,5 @@ signoff:
 	test "$$(cat build/logs/signoff_bcg_lane.rc)" = 0 || failed=1; \
 	/usr/bin/time -f 'make signoff: bcg_cluster sign-off run in %e s' \
 	    signoff run signoff/bcg_cluster.toml -j 8 || failed=1; \
-	$(MAKE) xcheck scan-final targets flat-timing || failed=1; \
+	$(MAKE) xcheck scan-final targets flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
 	exit $$failed

@@ -48,8 +48,10 @@ proc prepare_design {} {
 # and repair can leave a port bare, so this runs after each of them; it buffers only bare
 # ports and leaves the others alone. An input's buffer takes all of the port's loads; an
 # output's buffer drives the port alone, so that logic which reads the same net is not routed
-# by way of the die edge. The buffer starts at the port, inside the core, and is legalized
-# with the other new cells.
+# by way of the die edge. A net that carries the port's own name stays with the port, and its
+# driver moves to the new net: moved off it, the port would share its name with a net inside,
+# and the written netlist joins the two into a loop (a partition's scan output in the cluster).
+# The buffer starts at the port, inside the core, and is legalized with the other new cells.
 proc buffer_bare_ports {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::port_buffer]
@@ -84,6 +86,13 @@ proc buffer_bare_ports {} {
             }
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $port_net
+        } elseif {[$net getName] eq [$bterm getName]} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
         } else {
             $bterm connect $port_net
             [$buffer findITerm A] connect $net

@@ -78,3 +78,8 @@ set routing_adjustment 0.25
 set place_density 0.60
 set scan_band 10.0
 set scan_first_chain 16
+
+# Repair margin on the slew limit, percent
+# The lane broadcast nets cross the die, and with a margin of 20% one of them still routed 5%
+# over the limit at the slow corner.
+set slew_margin 30
