@@ -53,4 +53,43 @@ The static drop, 2.58% on VDD and 2.47% on VSS against 2%, peaks inside the nort
 
 In the functional mode sign-off timed ``scan_en`` as a live input, and its paths to the clock gates' test enables missed by 89.5 ps at SS. Functional operation holds ``scan_en`` low, so the cluster's functional mode now sets ``scan_held``, as the lane's does, and the flow still leaves the pin free so that hold repair sees the shift paths.
 
-A run with these changes was started but had not reached detailed routing when this record was written, so none of the figures above comes from it.
+Second run: floorplan, grid and constraint fixes
+-------------------------------------------------
+
+The cluster rebuilt with those changes (commit 78adf7c's scripts) routed with no marker, and DRC (238 of 1,190 windows), LVS by tracing, routing and the static drop (1.39% on VDD, 0.95% on VSS) passed; their pending rows had become stale, which the run reports as a failure of its own. Setup met at +13.4 ps.
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.006872 ns (at least 0), scan_in[19] to u_crossbar/_5205_/SI; 1 of 11556 endpoints miss
+   fail slew/func/TT: 71.988 ps (at most 60), u_sequencer/_3609_/CLK; 1 of 5195 pins over
+   fail slew/func/SS: 3 pins over; worst u_sequencer/_2169_/Y 0.3646 ns (at most 0.32), u_sequencer/_1848_/Y 0.34 ns (at most 0.32)
+   fail port_buffers: 19 ports meet logic with no buffer or pad between: m_axis_tready, s_axis_tvalid, scan_in[0], ...
+   fail registers: 1340 of 4283 registers' next states differ from the RTL
+   note: 1118 registers of the final netlist have no partner: u_bank0._086_, u_bank1._086_, ...
+   SIGNOFF FAIL bcg_cluster (not signed off): 20 passed; failed: routing, ir, drc, lvs, clocks; open: rtl, slack, electrical, levels
+
+The workload power read 43.9 mW in this run against 272.6 mW in the first: the lane's own run, whose power the cluster's run adds for each lane, was not a finished PASS run of the same GDS when it ran, so only the cluster's own cells were counted. The clock-pin slew came from one register that the tree builder hung on a leaf 63 um away, and the RTL match failed because synthesis gave about 1,100 flops generated names.
+
+Fixes after the second run
+--------------------------
+
+- Every port that meets logic gets a buffer after scan stitching and after each repair (``buffer_bare_ports`` in the flow's set-up).
+- Repair works to a slew margin of 20% (30% in the cluster, whose broadcast nets to the lanes cross the die).
+- Synthesis names each flop after the register it holds (``rename -wire -move-to-cell`` before flop mapping).
+- The clock tree stage moves a register that lies farther from its leaf than the cluster diameter (40 um) to the nearest leaf of the free register tree.
+- Hold repair in the cluster keeps 8 ps on every path and 15 ps on the scan inputs. A margin of 15 ps everywhere needed more hold buffers than repair may add (RSZ-0060 at 6,763, in a trial clock-tree stage), and the split margin met hold with 4,424.
+
+Third run: ``make signoff`` at commit 1dfc3d2
+---------------------------------------------
+
+The third run came from ``make signoff``, the lane and the cluster rebuilt from synthesis. Timing, clocks, routing, DRC, LVS and the drop's grid passed; setup met at +0.6 ps at SS and hold at +0.6 ps at FF, the clock slew peaked at 35.1 ps and the RTL match was down to 47 registers. The port buffers brought a fault of their own: the eight scan outputs that a lane pin drives had kept an inner net named after the port, and the written netlist joined the two through the buffer:
+
+.. code-block:: text
+
+   fail loop: 8 combinational loops not listed under [[allow]] what = "loop": (portbuf_scan_out_0_), ...
+   error final/build: the bench does not build: ... Wire inputs its own output, creating circular logic (wire x=x)
+   fail slew/func/SS: 1 pins over; worst u_noc_rx/_4464_/Y 0.3363 ns (at most 0.32)
+   fail registers: 47 of 5137 registers' next states differ from the RTL: u_bank0.read_lane[0], ...
+   SIGNOFF FAIL bcg_cluster (not signed off): 19 passed; failed: gatesim, equiv, structure, power, ir, slack, clocks, record; open: rtl, electrical, levels
+
+Gate-level simulation, power and drop could not run on that netlist, and the slack and clocks failures are their stale pending rows. A buffer on such a port now takes the driver's side onto the new net and leaves the port on the net of its name; no lane port is of that kind, so the lane's build is unchanged by it. The slew margin in the cluster rose from 20% to 30% for the broadcast net over the limit.
