@@ -93,3 +93,34 @@ The third run came from ``make signoff``, the lane and the cluster rebuilt from 
    SIGNOFF FAIL bcg_cluster (not signed off): 19 passed; failed: gatesim, equiv, structure, power, ir, slack, clocks, record; open: rtl, electrical, levels
 
 Gate-level simulation, power and drop could not run on that netlist, and the slack and clocks failures are their stale pending rows. A buffer on such a port now takes the driver's side onto the new net and leaves the port on the net of its name; no lane port is of that kind, so the lane's build is unchanged by it. The slew margin in the cluster rose from 20% to 30% for the broadcast net over the limit.
+
+Fourth run: netlist loop fixed, at commit 7d7b2d4
+-------------------------------------------------
+
+The cluster was rebuilt from synthesis on the signed-off lane with the port fix and a 30% slew margin, and run through ``signoff run signoff/bcg_cluster.toml -j 8 --record``.
+
+.. code-block:: text
+
+   Port buffers: 284 bare ports buffered: m_axis_tready, rst_n, s_axis_tdata[0], ...
+   Clock tree: 2 stray registers moved to a nearer leaf
+   [INFO RSZ-0032] Inserted 3997 hold buffers.
+   Timing after cts at SS: setup WNS 10.5 ps TNS 0.0 ps, hold WNS 16.5 ps TNS 0.0 ps
+   Timing after cts at FF: setup WNS 150.7 ps TNS 0.0 ps, hold WNS 7.9 ps TNS 0.0 ps
+   Detailed route: 0 violations after iteration 8
+
+Gate-level simulation (18 of 18 items, both netlists, random and all-ones starts), power, the drop (1.65% on VDD and 1.49% on VSS, against 2%), equivalence, structure, electrical (no slew, capacitance or port-buffer miss), clocks, routing and LVS passed. The RTL match passed in full: the 47 registers of the third run differed only through the loop. The cluster's run counted each lane with the 57.3 mW of the lane's own run. The only misses are ten hold endpoints:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.003178 ns (at least 0), scan_in[19] to u_crossbar/gr_data[5]/SI; 1 of 11556 endpoints miss
+   fail hold/func/TT: -0.00067 ns (at least 0), scan_in[19] to u_crossbar/gr_data[5]/SI; 1 of 11556 endpoints miss
+   fail hold/func/FF: -0.002409 ns (at least 0), u_sequencer/status_beat[167]/QN to u_noc_tx/m_axis_tdata[190]/SI; 9 of 11556 endpoints miss, by 0.00659 ns in all
+   fail pending/*: nothing fails under the pending row bcg_cluster:rtl: remove the row
+   note: the deck ran on 238 of the die's 1190 windows; --seed draws others
+   figures: synth_cells=28323 cell_area_um2=4682.3 wire_length_um=3.0692e+05 power_mw=273.25
+            setup_slack_ns=0.00607 hold_slack_ns=-0.003178 timed_endpoints=23674
+   SIGNOFF FAIL bcg_cluster (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC on the deck's sample of 238 of 1,190 windows found no marker of a rule that stock blocks keep, and the levels check passed on the lane's signed-off run. Setup is +6.1 ps at SS; the clock reaches the registers at 384.5 ps with 64 ps of skew, 37.5 ps of slew, and the port registers within 12.4 ps of the mean arrival (review row A1). Power is 273.3 mW at TT with the four lanes. The run took 2,549 s.
+
+The scan input's path met hold with the flow's 15 ps margin at global route and lost it in detailed routing and extraction; the nine shift paths into the NoC output registers met the flow's 8 ps margin. Each would take a delay cell on a routed database; the flow has no routed ECO stage, and the lane's one ECO attempt made the router start over. They stand in the pending list with their figures.

@@ -1,32 +1,36 @@
 Flat timing
 ===========
 
-``make flat-timing`` timed the cluster flat in OpenSTA, from the final netlists of both levels with each level's extracted SPEF (the lane's read once for each of ``u_lane0`` to ``u_lane3``), in both modes at SS and FF, one corner a session. It also timed each level alone, the lane against its port budgets and the cluster on the lane's timing views, and compared them. The functional mode holds ``scan_en`` low at both levels, as sign-off does. The excerpt below is from ``build/flat_timing/summary.txt``, which the target writes, on the routed lane and the routed cluster of *Cluster routing and sign-off run*. All figures are in ps.
+``make flat-timing`` timed the cluster flat in OpenSTA, from the final netlists of both levels with each level's extracted SPEF (the lane's read once for each of ``u_lane0`` to ``u_lane3``), in both modes at SS and FF, one corner a session. It also timed each level alone, the lane against its port budgets and the cluster on the lane's timing views, and compared them. The excerpt below is from ``build/flat_timing/summary.txt``, which the target writes, on the lane of *Lane sign-off run* (fourth run) and the cluster of *Cluster routing and sign-off run* (fourth run). All figures are in ps.
 
 .. code-block:: text
 
    ===== ====== ========= ========= ========== ======== ======== ==========
    Mode  Corner Setup WNS Setup TNS Violations Hold WNS Hold TNS Violations
    ===== ====== ========= ========= ========== ======== ======== ==========
-   func  SS     15.0      0.0       0          -14.9    -14.9    1
-   func  FF     158.7     0.0       0          -3.0     -11.0    11
-   shift SS     3136.9    0.0       0          -20.3    -23.3    2
-   shift FF     3280.9    0.0       0          -7.2     -13.1    2
+   func  SS     5.9       0.0       0          -3.3     -3.3     1
+   func  FF     148.0     0.0       0          -2.4     -7.1     9
+   shift SS     3123.6    0.0       0          14.3     0.0      0
+   shift FF     3277.5    0.0       0          4.9      0.0      0
+   ===== ====== ========= ========= ========== ======== ======== ==========
 
 .. code-block:: text
 
    ===== ====== ===== =========== ========= ============ ========= ======== =========== ========
    Mode  Corner Check Inside flat Into flat Into cluster Into lane Out flat Out cluster Out lane
    ===== ====== ===== =========== ========= ============ ========= ======== =========== ========
-   func  SS     setup 21.4        435.8     447.7        144.3     322.1    297.6       212.0
-   func  SS     hold  17.0        25.0      30.1         7.3       10.1     37.4        60.2
-   func  FF     setup 507.1       550.6     580.3        274.8     519.2    570.7       313.0
-   func  FF     hold  2.5         19.6      16.3         7.6       5.4      22.6        29.2
-   shift SS     setup 8910.4      6668.9    6681.1       3703.6    6695.7   6715.4      3775.4
-   shift SS     hold  24.5        19.5      24.3         4.5       57.1     69.5        80.7
-   shift FF     setup 9396.1      6779.6    6809.4       3830.2    6749.7   6786.2      3870.9
-   shift FF     hold  2.5         21.1      11.9         9.2       37.3     22.6        37.5
+   func  SS     setup 32.4        405.2     422.7        138.9     337.4    335.4       152.6
+   func  SS     hold  14.7        85.2      80.8         5.6       14.3     41.5        62.6
+   func  FF     setup 509.1       535.5     551.0        269.1     487.5    484.5       267.7
+   func  FF     hold  4.2         35.8      41.8         5.7       3.6      22.1        30.6
+   shift SS     setup 8921.4      6630.1    6647.7       3715.2    6639.0   6555.0      3752.8
+   shift SS     hold  30.1        113.8     83.4         24.5      14.3     41.5        81.7
+   shift FF     setup 9398.1      6758.8    6773.2       3836.8    6762.8   6706.9      3855.6
+   shift FF     hold  4.9         35.8      41.8         6.7       10.0     22.1        39.9
+   ===== ====== ===== =========== ========= ============ ========= ======== =========== ========
 
-Flat slack lies within 2.9 ps of the lane alone and within 0.5 ps of the cluster alone. The largest difference is the lane's hold at SS, 14.1 ps alone and 17.0 ps flat.
+Flat slack lies within 3.2 ps of the lane alone and within 4.1 ps of the cluster alone. The largest differences are the lane's hold at SS in the functional mode, 11.5 ps alone and 14.7 ps flat, and the cluster's shift-mode hold at SS, 18.4 ps alone and 14.3 ps flat.
 
-Setup meets in both modes at both corners (+15.0 ps at SS in the functional mode). Hold misses at a few endpoints. In the functional mode the worst is the path from the port ``scan_in[19]`` to the first register of its chain in the sequencer, which sign-off also reports: −14.9 ps at SS (one endpoint) and −3.0 ps at FF (11 endpoints, 11.0 ps in all). In the shift mode flat timing reads −20.3 ps at SS (two endpoints), where sign-off, on the lanes' views, reads −12.3 ps. Inside the lanes and across their boundaries every path meets. A first run, with ``scan_en`` free in the cluster's functional mode, gave −92.1 ps of setup at SS, all on ``scan_en`` paths to the clock gates' test enables.
+Setup meets in both modes at both corners (+5.9 ps at SS in the functional mode). Hold misses at ten endpoints, the same that the cluster's sign-off run reports: in the functional mode −3.3 ps at SS, from the port ``scan_in[19]`` to the first register of its chain in the crossbar, and −2.4 ps at FF on nine scan-chain paths from the sequencer's status registers to the NoC output registers' scan inputs (7.1 ps in all). The shift mode meets hold (+14.3 ps at SS, +4.9 ps at FF). Inside the lanes and across their boundaries every path meets.
+
+An earlier run on the first routed cluster read hold −14.9 ps at SS in the functional mode and −20.3 ps in the shift mode, all at the cluster's scan inputs, before the port buffers and the scan inputs' own hold margin.

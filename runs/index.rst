@@ -156,5 +156,45 @@ Every run that decided something has a record in this folder, named in the last 
      - 10 router markers
      - 33,696 cells, 88% of the core with the lanes and banks
      - *Cluster routing and sign-off run*
+   * - cluster, second run (banks apart, strap moved, mesh halved)
+     - bcg_cluster
+     - GDS and sign-off run
+     - +13.4 ps
+     - 0
+     - −6.9 ps SS, −4.8 ps FF (``scan_in[19]``)
+     - 0
+     - 0 router markers, DRC sample clean
+     - 33,696 cells
+     - *Cluster routing and sign-off run*
+   * - lane, ``make signoff`` (port buffers, slew margin, named flops)
+     - bcg_lane
+     - GDS, views and sign-off run: PASS
+     - +32.4 ps
+     - 0
+     - +3.4 ps
+     - 0
+     - 0 router violations, DRC sample clean
+     - 52.3% utilization, 6,447 um² cells
+     - *Lane sign-off run*, fourth run
+   * - cluster, ``make signoff`` (third run)
+     - bcg_cluster
+     - GDS and sign-off run
+     - +0.6 ps
+     - 0
+     - +0.6 ps FF
+     - 0
+     - 0 router markers, DRC sample clean
+     - 34,485 cells; netlist loop at 8 scan outputs
+     - *Cluster routing and sign-off run*
+   * - cluster, fourth run (loop fixed, slew margin 30%)
+     - bcg_cluster
+     - GDS and sign-off run
+     - +6.1 ps
+     - 0
+     - −3.2 ps SS, −2.4 ps FF (ten endpoints)
+     - 0
+     - 0 router markers, DRC sample clean
+     - 34,469 cells, 273.3 mW
+     - *Cluster routing and sign-off run*
 
-Sign-off checks and the project's own checks are recorded in *Mutants, first draw* and *Four-state reset check*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Four-state reset check*, *Target and scan checks on the finished layouts* and *Flat timing*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

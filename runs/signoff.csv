@@ -1,20 +1,20 @@
 name,figure,value
 bcg_cluster,bench_cycles_per_iteration,10251
 bcg_cluster,bench_gather_latency,5
-bcg_cluster,cell_area_um2,4624.76
+bcg_cluster,cell_area_um2,4682.26
 bcg_cluster,core_area_um2,115353
 bcg_cluster,die_area_um2,115611
 bcg_cluster,die_aspect_height,0.97739
 bcg_cluster,die_aspect_width,1.02313
 bcg_cluster,excepted_endpoints,0
 bcg_cluster,exceptions,2
-bcg_cluster,hold_slack_ns,-0.006872
+bcg_cluster,hold_slack_ns,-0.003178
 bcg_cluster,period_ns,1.111
-bcg_cluster,power_mw,43.8994
-bcg_cluster,setup_slack_ns,0.013428
-bcg_cluster,synth_cells,28252
+bcg_cluster,power_mw,273.248
+bcg_cluster,setup_slack_ns,0.00607
+bcg_cluster,synth_cells,28323
 bcg_cluster,timed_endpoints,23674
-bcg_cluster,wire_length_um,302206
+bcg_cluster,wire_length_um,306915
 bcg_lane,bench_cycles_per_iteration,10251
 bcg_lane,bench_gather_latency,5
 bcg_lane,cell_area_um2,6446.82

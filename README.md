@@ -4,31 +4,31 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 ![Routed cluster](runs/images/cluster_final.png)
 
-**The design is not signed off.** Both levels are routed to GDS and have a whole `signoff run` verdict. The lane's last whole run passes 26 checks and leaves its electrical item open (slew on three pins, two bare scan ports). The cluster's run passes 21 checks and misses slack, electrical, static drop, routing, DRC, LVS and the RTL match; the routing, DRC and LVS misses come from two floorplan faults, and these, the drop and the functional-mode `scan_en` are fixed in the scripts but not yet rebuilt. The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
+**Sign-off status.** The lane is signed off: `SIGNOFF PASS bcg_lane` (27 checks, *Lane sign-off run*, fourth run). The cluster is not: its last whole run (*Cluster routing and sign-off run*, fourth run) passes 27 checks, among them DRC, LVS, routing, drop, power, gate-level simulation, equivalence and the RTL match, and fails on hold at ten endpoints by at most 3.2 ps (and on the RTL match's pending row, which that run found stale and which is now removed). The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built and signed off from commit 1a7d2db and the cluster was built from the same scripts and signed off at 4d37d7f; flat timing, the scan shift check, the target checks and the four-state check ran at a8d7294. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at FF.
+Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built by `make signoff` at commit 686eb18 and signed off at 85e1a71 (its build is unchanged by the later flow commits, see *Lane sign-off run*); the cluster was built at commit 7d7b2d4 and signed off at 85e1a71. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at TT and FF.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `+test=workload` in both sign-off runs |
 | Gather latency, farthest bank, no conflicts | at most 8 | 5 (bench probe), 5 for all 32 lane and bank pairs (crossbar bench) | bench `+test=workload`; `tests/crossbar` |
 | Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
-| Lane setup and hold slack, both modes | at least 0 | +21.4 ps setup, +2.5 ps hold | *Lane sign-off run* |
-| Cluster setup and hold slack, both modes | at least 0 | hold −12.3 ps at SS and −3.0 ps at FF, both at `scan_in[19]`; setup missed by 89.5 ps at SS in the functional mode (73 endpoints), worst on `scan_en` paths, which that mode now holds low | *Cluster sign-off run* |
-| Flat timing across both levels | reported | setup +15.0 ps, hold −14.9 ps at SS and −3.0 ps at FF (the cluster's scan-input misses); within 2.9 ps of the lane alone and 0.5 ps of the cluster alone | *Flat timing* |
-| Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` |
-| Lane utilization, routed | 53% | 51.5% | `make targets` |
+| Lane setup and hold slack, both modes | at least 0 | +32.4 ps setup, +3.4 ps hold | *Lane sign-off run*, fourth run |
+| Cluster setup and hold slack, both modes | at least 0 | setup +6.1 ps; hold −3.2 ps at SS and −0.7 ps at TT (`scan_in[19]`), −2.4 ps at FF (9 scan-chain paths), missed | *Cluster routing and sign-off run*, fourth run |
+| Flat timing across both levels | reported | setup +5.9 ps; hold −3.3 ps at SS and −2.4 ps at FF, the cluster's ten misses; within 3.2 ps of the lane alone and 4.1 ps of the cluster alone | *Flat timing* |
+| Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` (*Target and scan checks on the finished layouts*) |
+| Lane utilization, routed | 53% | 52.3% | *Lane sign-off run*, fourth run; `make targets` |
 | Channel between lanes | at most 12 um | 11.872 um | `make targets` |
 | SLVT share | at most 25% of cells | lane 0%, cluster 0% | `make targets` |
-| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS, cluster 2.58% VDD, 2.47% VSS (missed) | both sign-off runs |
-| Workload power at TT | reported | lane 57.2 mW, cluster 272.6 mW with its four lanes | both sign-off runs |
-| Coverage | 90% lines and branches | 98.5% lines, 97.8% branches | `signoff --only coverage` in CI |
-| Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | CI |
+| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS; cluster 1.65% on VDD, 1.49% on VSS | both sign-off runs |
+| Workload power at TT | reported | lane 57.3 mW; cluster 273.3 mW with its four lanes | both sign-off runs |
+| Coverage | 90% lines and branches | 99.2% lines, 99.3% branches (cluster bench); 99.8% and 99.5% in the lane configuration | both sign-off runs |
+| Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | cluster sign-off runs, CI |
 | Mutants, lane configuration | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | *Lane sign-off run* |
-| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops through the four lanes | `make scan-final` |
-| Four-state reset check | no unknown control output | 6 of 6 known after reset | `make xcheck` |
+| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops through the four lanes; both pass | `make scan-final` |
+| Four-state reset check | no unknown control output | 6 of 6 known after reset | `make xcheck` in `make signoff` |
 
 ## Outlines
 
@@ -43,9 +43,11 @@ Figures come from the runs recorded in `runs/`, named in the last column by the 
 
 | Level | Estimate | Synthesized cells | Routed cells |
 | --- | --- | --- | --- |
-| `bcg_lane` | 25,000 | 42,069 (5,593 flops, 90 clock gates) | 47,119 |
-| `bcg_cluster`, own logic | 18,000 | 28,260 | 33,696 |
-| cluster in all | 118,000 | 196,536 | 222,172 |
+| `bcg_lane` | 25,000 | 43,289 (5,593 flops, 90 clock gates) | 49,505 |
+| `bcg_cluster`, own logic | 18,000 | 28,323 | 34,469 |
+| cluster in all | 118,000 | 201,479 | 232,489 |
+
+Counts are from the last sign-off run of each level: synthesized cells as the `size` check counts them, and placed cells of the final layout, with clock and repair buffers, ties, taps and port buffers, but without fill. Naming each flop after its register in synthesis added 1,220 cells to the lane (42,069 before).
 
 Each FP32 fused multiply-add unit synthesizes to about 6,600 cells, and a lane holds three of them, so the lane is 1.7 times the estimate. Both levels stay within the sign-off bar of 1.5 times their planned cells.
 
@@ -55,16 +57,15 @@ The RTL is frozen at commit c84bb75. The last changes before the freeze came fro
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the design review table with a covering run for every row, the reference model and its cases, the full RTL, the cluster testbench (nine runs, both figures), coverage and the cluster's mutants, the crossbar testbench, the four-state reset check, both levels' floorplans, power grids, clock trees, routing and GDS, the lane's timing views, the scan shift check on the routed netlists, the own target checks and the flat timing script.
+Closed: the specification and interface (`doc/`), the design review table with a covering run for every row, the reference model and its cases, the full RTL, the cluster testbench (nine runs, both figures), coverage and the mutants of both configurations, the crossbar testbench, the four-state reset check, both levels' floorplans, power grids, clock trees, routing and GDS, the lane's timing views, the scan shift check on the routed netlists, the own target checks and the flat timing script. The lane is signed off.
 
 Open, each in `signoff/pending` with its figure:
 
-- `bcg_lane:electrical`: slew of 0.336 ns against 0.32 ns on three pins in `u_memory`, and `scan_in[0]` and `scan_out[3]` meet logic without a buffer. A routed ECO made the router start over and was dropped, so the fix belongs in the placement stage.
-- `bcg_cluster:slack`, `bcg_cluster:electrical`, `bcg_cluster:ir`, `bcg_cluster:routing`, `bcg_cluster:drc`, `bcg_cluster:lvs` and `bcg_cluster:rtl`: see *Cluster routing and sign-off run* and `signoff/pending`. A cluster run with the floorplan, grid and constraint fixes was started and had not finished when this landed.
-- `bcg_cluster:levels`: the lane's whole run is not a PASS.
-- No routed ECO stage exists. The cluster's hold misses at `scan_in[19]` (12.3 ps) would need one, or a larger hold margin in the next run.
+- `bcg_cluster:slack`: hold misses at ten endpoints by at most 3.2 ps: `scan_in[19]` to the crossbar's first chain register (−3.2 ps at SS, −0.7 ps at TT) and nine scan-chain paths from the sequencer's status registers into the NoC output registers' scan inputs (−2.4 ps at FF, 6.6 ps in all), in both modes. The flow met them with its margins (8 ps, 15 ps on the scan inputs) at global route. No routed ECO stage exists; a lane ECO that buffered two ports made the router start over, and none was tried on the cluster.
+- `flat_timing`: the flat figures show the same ten hold misses and nothing else.
+- The lane outline is 1.3% under the floorplan's sizing rule since synthesis names its flops (see *Target and scan checks on the finished layouts*); the floorplan check lists it as a miss, and the routed lane uses 52.3% of its core against the 53% target.
 
-`make signoff` has not been run from a clean checkout in one piece. The results above come from the same make targets, run stage by stage. The lane took about 95 minutes from synthesis to its views (detailed routing 65 minutes on 8 threads), and the cluster about 95 minutes from synthesis to GDS (detailed routing 75 minutes on 8 threads, beside other runs).
+`make signoff` ran once with both levels' build folders empty, from commit 686eb18 (the cluster's hold margins of commit 1dfc3d2 were committed before its cluster stages began): the lane took 3,870 s from synthesis to its three timing views (detailed routing 44 minutes on 12 threads), the lane's sign-off run 988 s beside the cluster's build, the cluster 3,115 s from synthesis to GDS (detailed routing on 8 threads), and the cluster's sign-off run 1,880 s. That cluster had a netlist loop at eight scan outputs, and the target's last step rebuilt the cluster on the placed lane's views, since it did not pass the routed lane's database; both faults are fixed (commit 7d7b2d4), and the cluster was then rebuilt with the same make targets (about 50 minutes, beside the lane's second sign-off run) and signed off by hand, with the checks run by `make scan-final targets flat-timing`. The record is in *Cluster routing and sign-off run*.
 
 ## Running
 
