@@ -8,7 +8,7 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built by `make signoff` at commit 686eb18 and signed off at 85e1a71 (its build is unchanged by the later flow commits, see *Lane sign-off run*); the cluster was built at commit 7d7b2d4 and signed off at 85e1a71. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at TT and FF.
+Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built by `make signoff` at commit 686eb18 and signed off at 7d7b2d4 (its build is unchanged by the later flow commits, see *Lane sign-off run*); the cluster was built at 7d7b2d4 and its sign-off run started at 85e1a71 with the pending list of a24dbe2; flat timing, the scan shift and the target checks ran on those layouts at 85e1a71. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at TT and FF.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -89,7 +89,7 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | `make cluster-final-image` | the layout picture above |
 | `make signoff` | every level from a clean checkout, the sign-off runs and the checks above |
 
-Build the lane before the cluster, which reads the lane's views and GDS.
+Build the lane before the cluster, which reads the lane's views and GDS. The cluster's placement takes the lane's abstract and timing views from `cluster_lane_db`, by default the placed lane (`build/bcg_lane/6_place.odb`); give `cluster_lane_db=build/bcg_lane/final.odb` to build on the routed lane, as `make signoff` does. Stages rerun when the content of their inputs changes, not their dates.
 
 ## Layout
 
