@@ -6,7 +6,7 @@ openroad_route := openroad -no_init -threads 8 -exit
 backend_common := flow/backend.tcl flow/platform.tcl flow/load.tcl
 
 .PHONY: lane-cts lane-global-route lane-detail-route lane-finish lane-views lane-backend \
-	cluster-cts cluster-global-route cluster-detail-route cluster-finish cluster-backend
+	cluster-cts cluster-global-route cluster-detail-route cluster-eco cluster-finish cluster-backend
 
 # Lane
 lane_backend := $(lane_common) $(backend_common) flow/bcg_lane/backend.tcl constraints/bcg_lane.func.sdc
@@ -90,11 +90,23 @@ $(cluster_dir)/stamps/detail_route: $(cluster_dir)/8_global_route.odb FORCE
 $(cluster_dir)/9_detail_route.odb: $(cluster_dir)/stamps/detail_route
 	$(call run_stage,detail_route,$@,$(cluster_backend_env),$(openroad_route) flow/detail_route.tcl)
 
+# Hold repaired again on the routed and extracted wires, by moving cells on the short paths
+# to a slower Vt of the same footprint, so that no wire changes
+# Routing moved the cluster's shortest scan and port paths by up to 11 ps past the margin
+# kept at global route. The lane keeps its hold margin through routing and has no such stage.
+cluster-eco: $(cluster_dir)/10_eco.odb
+
+$(cluster_dir)/stamps/eco: $(cluster_dir)/9_detail_route.odb FORCE
+	$(call content_stamp,$@,$< flow/eco.tcl $(cluster_backend))
+
+$(cluster_dir)/10_eco.odb: $(cluster_dir)/stamps/eco
+	$(call run_stage,eco,$@,$(cluster_backend_env),$(openroad) flow/eco.tcl)
+
 # The lane's stream is merged into the cluster's
-$(cluster_dir)/stamps/finish: $(cluster_dir)/9_detail_route.odb $(lane_dir)/final.gds FORCE
+$(cluster_dir)/stamps/finish: $(cluster_dir)/10_eco.odb $(lane_dir)/final.gds FORCE
 	$(call content_stamp,$@,$< $(lane_dir)/final.gds flow/finish.tcl $(cluster_backend))
 
 $(cluster_dir)/final.gds: $(cluster_dir)/stamps/finish
-	$(call run_stage,finish,$@,$(cluster_backend_env),$(openroad) flow/finish.tcl)
+	$(call run_stage,finish,$@,$(cluster_backend_env) ROUTED_DB=10_eco.odb,$(openroad) flow/finish.tcl)
 
 $(cluster_dir)/final.odb $(cluster_dir)/final.v $(cluster_dir)/final.spef: $(cluster_dir)/final.gds

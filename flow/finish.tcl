@@ -1,7 +1,10 @@
 # Finish
 
 source flow/backend.tcl
-read_stage 9_detail_route.odb
+
+# The routed database: the detailed route's, or the routed hold repair's where a level has one
+set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "9_detail_route.odb"}]
+read_stage $routed_db
 set block [ord::get_db_block]
 
 # Fill every free site
