@@ -96,11 +96,14 @@ $(cluster_dir)/9_detail_route.odb: $(cluster_dir)/stamps/detail_route
 # kept at global route. The lane keeps its hold margin through routing and has no such stage.
 cluster-eco: $(cluster_dir)/10_eco.odb
 
+# The first step times the routed wires and lists the cells, and the second moves them on the
+# routed database as written, since extraction drops the router's patches from memory.
 $(cluster_dir)/stamps/eco: $(cluster_dir)/9_detail_route.odb FORCE
-	$(call content_stamp,$@,$< flow/eco.tcl $(cluster_backend))
+	$(call content_stamp,$@,$< flow/eco.tcl flow/eco_apply.tcl $(cluster_backend))
 
 $(cluster_dir)/10_eco.odb: $(cluster_dir)/stamps/eco
-	$(call run_stage,eco,$@,$(cluster_backend_env),$(openroad) flow/eco.tcl)
+	$(call run_stage,eco,$(cluster_dir)/10_eco_cells.txt,$(cluster_backend_env),$(openroad) flow/eco.tcl)
+	$(call run_stage,eco_apply,$@,$(cluster_backend_env),$(openroad) flow/eco_apply.tcl)
 
 # The lane's stream is merged into the cluster's
 $(cluster_dir)/stamps/finish: $(cluster_dir)/10_eco.odb $(lane_dir)/final.gds FORCE

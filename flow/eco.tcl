@@ -1,11 +1,14 @@
-# Routed hold repair (ECO)
+# Routed hold repair (ECO), first step: choose the cells
 #
 # Hold is repaired at global route against estimated wires, and routing moved some of the
-# cluster's shortest paths by up to 11 ps. This stage times the routed database on its
+# cluster's shortest paths by up to 11 ps. This step times the routed database on its
 # extracted wires and slows each path that is short of hold by moving cells on it to a
 # slower Vt flavour of the same footprint (SLVT to LVT, LVT to RVT). No cell moves and no
 # pin changes shape, so the routing stays as it is. A first version inserted buffers and
 # routed their nets again; the router then started over on every net of the die.
+#
+# Extraction drops the router's patches from the database in memory, so this step writes
+# only the list of cells, and eco_apply.tcl moves them on the routed database as written.
 
 source flow/backend.tcl
 
@@ -161,14 +164,14 @@ if {[dict size [short_endpoints]]} {
     puts "ECO: WARNING [dict size [short_endpoints]] endpoints meet hold but not the target of $eco_hold_target ps"
 }
 
-write_db $build_dir/10_eco.odb
-
-set report [open $build_dir/reports/eco_cells.txt w]
-puts $report "# Cells moved to a slower flavour by the routed hold repair (cell, from, to, endpoint)"
+set cell_list [open $build_dir/10_eco_cells.txt w]
+puts $cell_list "# Cells moved to a slower flavour by the routed hold repair, written by flow/eco.tcl"
+puts $cell_list "# cell, from, to, endpoint"
 foreach row $swapped {
-    puts $report [join $row " "]
+    puts $cell_list [join $row " "]
 }
-close $report
+close $cell_list
 
+# Timing with the cells moved, on the wires as routed
 report_stage eco
 report_design_area
