@@ -8,7 +8,7 @@ bcg_cluster,die_aspect_height,0.97739
 bcg_cluster,die_aspect_width,1.02313
 bcg_cluster,excepted_endpoints,0
 bcg_cluster,exceptions,2
-bcg_cluster,hold_slack_ns,-0.003178
+bcg_cluster,hold_slack_ns,0.003207
 bcg_cluster,period_ns,1.111
 bcg_cluster,power_mw,273.248
 bcg_cluster,setup_slack_ns,0.00607
