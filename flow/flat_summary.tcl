@@ -170,9 +170,9 @@ set summary [join [list \
     $boundary_table \
     "" \
     "Flat worst slack against each level alone. The lane is compared by its paths from register\
-     to register, and the cluster by every path that ends outside a lane or enters one. In the\
-     functional mode the lane alone holds scan_en low, as its sign-off does, while the flat\
-     netlist takes the cluster's constraints, which leave scan_en free:" \
+     to register, and the cluster by every path that ends outside a lane or enters one. The flat\
+     netlist takes the cluster's constraints. In the functional mode every session holds\
+     scan_en low, as sign-off does:" \
     "" \
     $level_table \
     "" \

@@ -124,3 +124,41 @@ Gate-level simulation (18 of 18 items, both netlists, random and all-ones starts
 DRC on the deck's sample of 238 of 1,190 windows found no marker of a rule that stock blocks keep, and the levels check passed on the lane's signed-off run. Setup is +6.1 ps at SS; the clock reaches the registers at 384.5 ps with 64 ps of skew, 37.5 ps of slew, and the port registers within 12.4 ps of the mean arrival (review row A1). Power is 273.3 mW at TT with the four lanes. The run took 2,549 s.
 
 The scan input's path met hold with the flow's 15 ps margin at global route and lost it in detailed routing and extraction; the nine shift paths into the NoC output registers met the flow's 8 ps margin. Each would take a delay cell on a routed database; the flow has no routed ECO stage, and the lane's one ECO attempt made the router start over. They stand in the pending list with their figures.
+
+Fifth run: routed hold repair, at commit e22484e
+------------------------------------------------
+
+The fourth run's database was carried on by the new routed hold repair (``flow/eco.tcl`` and ``flow/eco_apply.tcl``, the cluster's ``10_eco.odb`` stage) and finished again; nothing before detailed routing was rebuilt. The repair times the routed database on its extracted wires, as sign-off does, with the scan inputs' own flow margin left out and ``scan_en`` free, and reads the fourth run's misses within 0.2 ps of sign-off's (−3.4 ps at SS for ``scan_in[19]``, −2.41 ps at FF on the NoC output registers). Each endpoint short of a 3 ps target gets one cell of its worst path, from the endpoint back to the launching register, moved to the next slower Vt of the same footprint and pin shapes, as long as setup through that cell keeps 10 ps; a round repeats until no endpoint is short. No cell moves and no wire changes:
+
+.. code-block:: text
+
+   Timing after eco_routed at SS: setup WNS 5.8 ps TNS 0.0 ps, hold WNS -3.5 ps TNS -10.0 ps
+   Timing after eco_routed at FF: setup WNS 148.1 ps TNS 0.0 ps, hold WNS -2.4 ps TNS -7.4 ps
+   ECO: wire1058 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R for reset_west_n/SE
+   ECO: portbuf_scan_in_19_ BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_R for u_crossbar/gr_data[5]/SI
+   ECO: hold7678 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R for u_noc_tx/m_axis_tdata[190]/SI
+   ...
+   ECO: u_sequencer/status_beat\[167\] SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R for u_noc_tx/m_axis_tdata[190]/SI
+   ECO: 27 cells moved to a slower flavour
+   ECO: worst hold slack at SS 9.9 ps
+   ECO: worst hold slack at FF 3.2 ps
+   Timing after eco at SS: setup WNS 5.8 ps TNS 0.0 ps, hold WNS 9.9 ps TNS 0.0 ps
+
+The 27 cells are 16 hold buffers, one port buffer, one buffer of the scan-enable tree (whose hold path into the reset registers' scan enable read −3.5 ps with ``scan_en`` free; sign-off holds ``scan_en`` in each mode and does not time it) and nine launching registers of the NoC output chains, where the slower buffer alone gained only 2.4 ps at FF. The cluster's cells are now 99.8% LVT and 0.2% RVT (77 cells, with the clock gates).
+
+Two versions before this one failed, and neither is part of the flow. The first inserted hold buffers with ``repair_timing -hold`` (18 buffers, 36 nets to route again) and routed the changed nets incrementally: the detailed router read every net's guides and started over on the whole die, with 750,000 markers at 60% of its first iteration, and was stopped after six minutes. The second moved the cells but wrote its database after extraction, which drops the router's patches: sign-off's routing check then read 14,585 minimum-area markers on M2 and more on M3 to M7, and LVS found four wires of the database missing from the GDS. That run was stopped, and the repair now lists the cells and moves them in a second session on the routed database as written.
+
+``signoff run signoff/bcg_cluster.toml -j 8 --record`` on the finished database, with an empty pending list, signed the cluster off in 2,856 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 176 s
+   PASS  routing      6 of 6 items passed, 756 s
+   PASS  lvs          7 of 7 items passed, 986 s
+   PASS  ir           2 of 2 items passed, 1044 s
+   PASS  drc          3 of 3 items passed, 2856 s
+   figures: synth_cells=28323 cell_area_um2=4682.3 wire_length_um=3.0692e+05 power_mw=273.25
+            setup_slack_ns=0.00607 hold_slack_ns=0.003207 timed_endpoints=23674
+   SIGNOFF PASS bcg_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is +12.9 ps at SS, +6.3 ps at TT and +3.2 ps at FF in both modes, and setup +6.1 ps at SS, as before the repair. Power (273.3 mW at TT with the four lanes), the drop (1.65% on VDD, 1.49% on VSS), the clocks, gate-level simulation, equivalence and the RTL match are unchanged from the fourth run.

@@ -1,7 +1,7 @@
 Target and scan checks on the finished layouts
 ==============================================
 
-``make scan-final targets`` ran on the lane of *Lane sign-off run* (fourth run) and the cluster of *Cluster routing and sign-off run* (fourth run), at commit 85e1a71's scripts. ``scan-final`` shifts a pattern through every chain of the routed netlists in Verilator, with cell models from the kit's SS Liberty, and the cluster's chains run through the four lanes' netlists. ``targets`` holds each final database to the floorplan, layer, Vt and scan targets. Excerpts of the target's output:
+``make scan-final targets`` ran on the lane of *Lane sign-off run* (fourth run) and the cluster of *Cluster routing and sign-off run* (fifth run, after the routed hold repair), at commit 5fc0f3c's scripts; the figures below are the same as on the fourth cluster. ``scan-final`` shifts a pattern through every chain of the routed netlists in Verilator, with cell models from the kit's SS Liberty, and the cluster's chains run through the four lanes' netlists. ``targets`` holds each final database to the floorplan, layer, Vt and scan targets. Excerpts of the target's output:
 
 .. code-block:: text
 

@@ -196,5 +196,15 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean
      - 34,469 cells, 273.3 mW
      - *Cluster routing and sign-off run*
+   * - cluster, fifth run (routed hold repair)
+     - bcg_cluster
+     - GDS and sign-off run: PASS
+     - +6.1 ps
+     - 0
+     - +3.2 ps FF, +12.9 ps SS
+     - 0
+     - 0 router markers, DRC sample clean
+     - 34,469 cells (27 moved to RVT), 273.3 mW
+     - *Cluster routing and sign-off run*, fifth run
 
 Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Four-state reset check*, *Target and scan checks on the finished layouts* and *Flat timing*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

@@ -4,11 +4,11 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 ![Routed cluster](runs/images/cluster_final.png)
 
-**Sign-off status.** The lane is signed off: `SIGNOFF PASS bcg_lane` (27 checks, *Lane sign-off run*, fourth run). The cluster is not: its last whole run (*Cluster routing and sign-off run*, fourth run) passes 27 checks, among them DRC, LVS, routing, drop, power, gate-level simulation, equivalence and the RTL match, and fails on hold at ten endpoints by at most 3.2 ps (and on the RTL match's pending row, which that run found stale and which is now removed). The misses stand in `signoff/pending` with their figures, and the *Status* section lists them.
+**Sign-off status.** Both levels are signed off, with an empty pending list: `SIGNOFF PASS bcg_lane` (27 checks, *Lane sign-off run*, fourth run) and `SIGNOFF PASS bcg_cluster` (29 checks, *Cluster routing and sign-off run*, fifth run). The cluster's last ten hold misses of its fourth run (at most 3.2 ps) were closed on the routed database by the flow's routed hold repair stage, which moves cells on the short paths to a slower Vt of the same footprint and changes no wire.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built by `make signoff` at commit 686eb18 and signed off at 7d7b2d4 (its build is unchanged by the later flow commits, see *Lane sign-off run*); the cluster was built at 7d7b2d4 and its sign-off run started at 85e1a71 with the pending list of a24dbe2; flat timing, the scan shift and the target checks ran on those layouts at 85e1a71. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at TT and FF.
+Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built by `make signoff` at commit 686eb18 and signed off at 7d7b2d4 (its build is unchanged by the later flow commits, see *Lane sign-off run*); the cluster was built at 7d7b2d4 up to detailed routing, carried through the routed hold repair and finished at e22484e, and signed off with the empty pending list of 5fc0f3c; flat timing, the scan shift and the target checks ran on those layouts at 5fc0f3c. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at TT and FF.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -16,14 +16,14 @@ Figures come from the runs recorded in `runs/`, named in the last column by the 
 | Gather latency, farthest bank, no conflicts | at most 8 | 5 (bench probe), 5 for all 32 lane and bank pairs (crossbar bench) | bench `+test=workload`; `tests/crossbar` |
 | Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
 | Lane setup and hold slack, both modes | at least 0 | +32.4 ps setup, +3.4 ps hold | *Lane sign-off run*, fourth run |
-| Cluster setup and hold slack, both modes | at least 0 | setup +6.1 ps; hold −3.2 ps at SS and −0.7 ps at TT (`scan_in[19]`), −2.4 ps at FF (9 scan-chain paths), missed | *Cluster routing and sign-off run*, fourth run |
-| Flat timing across both levels | reported | setup +5.9 ps; hold −3.3 ps at SS and −2.4 ps at FF, the cluster's ten misses; within 3.2 ps of the lane alone and 4.1 ps of the cluster alone | *Flat timing* |
+| Cluster setup and hold slack, both modes | at least 0 | setup +6.1 ps; hold +12.9 ps at SS, +6.3 ps at TT, +3.2 ps at FF | *Cluster routing and sign-off run*, fifth run |
+| Flat timing across both levels | reported | setup +5.9 ps; hold +12.9 ps at SS and +3.2 ps at FF in func, +14.3 and +4.9 ps in shift; within 3.2 ps of the lane alone and 4.1 ps of the cluster alone | *Flat timing* |
 | Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` (*Target and scan checks on the finished layouts*) |
 | Lane utilization, routed | 53% | 52.3% | *Lane sign-off run*, fourth run; `make targets` |
 | Channel between lanes | at most 12 um | 11.872 um | `make targets` |
-| SLVT share | at most 25% of cells | lane 0%, cluster 0% | `make targets` |
-| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS; cluster 1.65% on VDD, 1.49% on VSS | both sign-off runs |
-| Workload power at TT | reported | lane 57.3 mW; cluster 273.3 mW with its four lanes | both sign-off runs |
+| SLVT share | at most 25% of cells | lane 0%, cluster 0% (cluster 0.2% RVT, 99.8% LVT) | `make targets`; cluster finish log |
+| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS; cluster 1.65% on VDD, 1.49% on VSS | both sign-off runs (cluster: fifth run) |
+| Workload power at TT | reported | lane 57.3 mW; cluster 273.3 mW with its four lanes | both sign-off runs (cluster: fifth run) |
 | Coverage | 90% lines and branches | 99.2% lines, 99.3% branches (cluster bench); 99.8% and 99.5% in the lane configuration | both sign-off runs |
 | Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | cluster sign-off runs, CI |
 | Mutants, lane configuration | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | *Lane sign-off run* |
@@ -57,13 +57,13 @@ The RTL is frozen at commit c84bb75. The last changes before the freeze came fro
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the design review table with a covering run for every row, the reference model and its cases, the full RTL, the cluster testbench (nine runs, both figures), coverage and the mutants of both configurations, the crossbar testbench, the four-state reset check, both levels' floorplans, power grids, clock trees, routing and GDS, the lane's timing views, the scan shift check on the routed netlists, the own target checks and the flat timing script. The lane is signed off.
+Closed: the specification and interface (`doc/`), the design review table with a covering run for every row, the reference model and its cases, the full RTL, the cluster testbench (nine runs, both figures), coverage and the mutants of both configurations, the crossbar testbench, the four-state reset check, both levels' floorplans, power grids, clock trees, routing and GDS, the lane's timing views, the cluster's routed hold repair, the scan shift check on the routed netlists, the own target checks and the flat timing script. Both levels are signed off, and `signoff/pending` is empty.
 
-Open, each in `signoff/pending` with its figure:
+Open or listed:
 
-- `bcg_cluster:slack`: hold misses at ten endpoints by at most 3.2 ps: `scan_in[19]` to the crossbar's first chain register (−3.2 ps at SS, −0.7 ps at TT) and nine scan-chain paths from the sequencer's status registers into the NoC output registers' scan inputs (−2.4 ps at FF, 6.6 ps in all), in both modes. The flow met them with its margins (8 ps, 15 ps on the scan inputs) at global route. No routed ECO stage exists; a lane ECO that buffered two ports made the router start over, and none was tried on the cluster.
-- `flat_timing`: the flat figures show the same ten hold misses and nothing else.
 - The lane outline is 1.3% under the floorplan's sizing rule since synthesis names its flops (see *Target and scan checks on the finished layouts*); the floorplan check lists it as a miss, and the routed lane uses 52.3% of its core against the 53% target.
+- The cluster's hold repair runs after detailed routing only in the cluster. The lane keeps its 12 ps margin through routing and has no such stage.
+- With `scan_en` free, as the flow times it, the paths from `scan_en` to the clock gates' test enables miss setup by up to 144 ps at SS in the flow's own final report. Each mode holds `scan_en` constant, so sign-off does not time them, and the flow marks them false for setup while it repairs; a scan test that switches `scan_en` at speed would need them closed.
 
 `make signoff` ran once with both levels' build folders empty, from commit 686eb18 (the cluster's hold margins of commit 1dfc3d2 were committed before its cluster stages began): the lane took 3,870 s from synthesis to its three timing views (detailed routing 44 minutes on 12 threads), the lane's sign-off run 988 s beside the cluster's build, the cluster 3,115 s from synthesis to GDS (detailed routing on 8 threads), and the cluster's sign-off run 1,880 s. That cluster had a netlist loop at eight scan outputs, and the target's last step rebuilt the cluster on the placed lane's views, since it did not pass the routed lane's database; both faults are fixed (commit 7d7b2d4), and the cluster was then rebuilt with the same make targets (about 50 minutes, beside the lane's second sign-off run) and signed off by hand, with the checks run by `make scan-final targets flat-timing`. The record is in *Cluster routing and sign-off run*.
 
@@ -80,7 +80,7 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | Target | Does |
 | --- | --- |
 | `make lane-place`, `make cluster-place` | a level through detailed placement |
-| `make lane-backend`, `make cluster-backend` | clock tree, routing, GDS and the lane's views |
+| `make lane-backend`, `make cluster-backend` | clock tree, routing, GDS and the lane's views; the cluster's routed hold repair (`make cluster-eco`) runs between its detailed routing and finish |
 | `make lane-check` | floorplan and scan targets of the placed lane |
 | `make targets` | floorplan, layer, Vt and scan targets of both finished layouts |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
