@@ -146,7 +146,7 @@ The fourth run's database was carried on by the new routed hold repair (``flow/e
 
 The 27 cells are 16 hold buffers, one port buffer, one buffer of the scan-enable tree (whose hold path into the reset registers' scan enable read −3.5 ps with ``scan_en`` free; sign-off holds ``scan_en`` in each mode and does not time it) and nine launching registers of the NoC output chains, where the slower buffer alone gained only 2.4 ps at FF. The cluster's cells are now 99.8% LVT and 0.2% RVT (77 cells, with the clock gates).
 
-Two versions before this one failed, and neither is part of the flow. The first inserted hold buffers with ``repair_timing -hold`` (18 buffers, 36 nets to route again) and routed the changed nets incrementally: the detailed router read every net's guides and started over on the whole die, with 750,000 markers at 60% of its first iteration, and was stopped after six minutes. The second moved the cells but wrote its database after extraction, which drops the router's patches: sign-off's routing check then read 14,585 minimum-area markers on M2 and more on M3 to M7, and LVS found four wires of the database missing from the GDS. That run was stopped, and the repair now lists the cells and moves them in a second session on the routed database as written.
+Two versions before this one failed, and neither is part of the flow. The first inserted hold buffers with ``repair_timing -hold`` (18 buffers, 36 nets to route again) and routed the changed nets incrementally: the detailed router read every net's guides and started over on the whole die, with 750,000 markers at 60% of its first iteration, and was stopped after six minutes. The second moved the cells but wrote its database after extraction, which drops the router's patches: sign-off's routing check then read 14,585 minimum-area markers on M2 and more on M3 to M7, and LVS found four wires of the database missing from the GDS. That run was stopped, and the repair now lists the cells and moves them in a second session on the routed database as written. While the cell choice was written, drafts that walked each path from the wrong end, or looked cells up by names without their escapes, stopped on the stage's own check, with hold still short at the end (``ECO: hold still missed after 3 rounds: FF -0.1 ps``, then ``FF -1.4 ps``).
 
 ``signoff run signoff/bcg_cluster.toml -j 8 --record`` on the finished database, with an empty pending list, signed the cluster off in 2,856 s:
 
