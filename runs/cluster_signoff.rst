@@ -162,3 +162,23 @@ Two versions before this one failed, and neither is part of the flow. The first 
    SIGNOFF PASS bcg_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Hold is +12.9 ps at SS, +6.3 ps at TT and +3.2 ps at FF in both modes, and setup +6.1 ps at SS, as before the repair. Power (273.3 mW at TT with the four lanes), the drop (1.65% on VDD, 1.49% on VSS), the clocks, gate-level simulation, equivalence and the RTL match are unchanged from the fourth run.
+
+``make signoff`` from a clean clone, with the routed hold repair
+-----------------------------------------------------------------
+
+``make signoff`` ran in a clean clone with an empty build folder, on the scripts of commit 5fc0f3c (the clone started at 44fa866 and was brought forward while its lane routed and before the cluster's sign-off run; no lane stage's inputs changed). It rebuilt both levels from synthesis, and its lines were:
+
+.. code-block:: text
+
+   make signoff: bcg_lane to GDS and views in 4735.30 s
+   make signoff: bcg_cluster to GDS in 3632.95 s
+   SIGNOFF PASS bcg_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   make signoff: bcg_lane sign-off run in 1140.59 s
+   SIGNOFF PASS bcg_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   make signoff: bcg_cluster sign-off run in 2029.42 s
+   control outputs known after reset: 6 of 6, in 411 cycles
+   Lane check: every target met but 1 listed miss
+   Cluster check: every target met
+   Flat slack lies within 3.2 ps of the lane alone and within 4.1 ps of the cluster alone.
+
+The clone holds no locked limits beside it, so its runs list ``lock`` as not applicable; the signed-off runs above compared them. The routed hold repair chose the same 27 cells, both final netlists are byte for byte those of the fifth run and the lane's fourth, and the flat timing figures are the same.

@@ -206,5 +206,15 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean
      - 34,469 cells (27 moved to RVT), 273.3 mW
      - *Cluster routing and sign-off run*, fifth run
+   * - both levels, ``make signoff`` from a clean clone
+     - bcg_lane, bcg_cluster
+     - GDS and sign-off runs: PASS, PASS
+     - +32.4 ps, +6.1 ps
+     - 0
+     - +3.4 ps, +3.2 ps
+     - 0
+     - 0 router markers, DRC sample clean
+     - same netlists as the signed-off layouts
+     - *Cluster routing and sign-off run*
 
 Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Four-state reset check*, *Target and scan checks on the finished layouts* and *Flat timing*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

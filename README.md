@@ -65,7 +65,9 @@ Open or listed:
 - The cluster's hold repair runs after detailed routing only in the cluster. The lane keeps its 12 ps margin through routing and has no such stage.
 - With `scan_en` free, as the flow times it, the paths from `scan_en` to the clock gates' test enables miss setup by up to 144 ps at SS in the flow's own final report. Each mode holds `scan_en` constant, so sign-off does not time them, and the flow marks them false for setup while it repairs; a scan test that switches `scan_en` at speed would need them closed.
 
-`make signoff` ran once with both levels' build folders empty, from commit 686eb18 (the cluster's hold margins of commit 1dfc3d2 were committed before its cluster stages began): the lane took 3,870 s from synthesis to its three timing views (detailed routing 44 minutes on 12 threads), the lane's sign-off run 988 s beside the cluster's build, the cluster 3,115 s from synthesis to GDS (detailed routing on 8 threads), and the cluster's sign-off run 1,880 s. That cluster had a netlist loop at eight scan outputs, and the target's last step rebuilt the cluster on the placed lane's views, since it did not pass the routed lane's database; both faults are fixed (commit 7d7b2d4), and the cluster was then rebuilt with the same make targets (about 50 minutes, beside the lane's second sign-off run) and signed off by hand, with the checks run by `make scan-final targets flat-timing`. The record is in *Cluster routing and sign-off run*.
+`make signoff` ran twice with both levels' build folders empty. The second run, in a clean clone, signed both levels off: `SIGNOFF PASS bcg_lane` and `SIGNOFF PASS bcg_cluster`, with the scan shift, the four-state check, the target checks and flat timing passing after them. The clone started at commit 44fa866 and was brought to e22484e while its lane routed and to 5fc0f3c before the cluster's sign-off run; no file that a lane stage reads changed in those steps. The lane took 4,735 s from synthesis to its three timing views (detailed routing 3,325 s on 12 threads, beside other runs), the lane's sign-off run 1,141 s beside the cluster's build, the cluster 3,633 s from synthesis to GDS (detailed routing 2,221 s on 8 threads, the routed hold repair 57 s) and the cluster's sign-off run 2,029 s. Both final netlists, the repair's list of 27 cells and the flat timing figures equal those of the signed-off layouts above.
+
+The first run, from commit 686eb18, took 3,870 s for the lane, 988 s for the lane's sign-off run, 3,115 s for the cluster and 1,880 s for the cluster's sign-off run. That cluster had a netlist loop at eight scan outputs, and the target's last step rebuilt the cluster on the placed lane's views, since it did not pass the routed lane's database; both faults are fixed (commit 7d7b2d4). The record is in *Cluster routing and sign-off run*.
 
 ## Running
 
