@@ -123,7 +123,7 @@ Gate-level simulation (18 of 18 items, both netlists, random and all-ones starts
 
 DRC on the deck's sample of 238 of 1,190 windows found no marker of a rule that stock blocks keep, and the levels check passed on the lane's signed-off run. Setup is +6.1 ps at SS; the clock reaches the registers at 384.5 ps with 64 ps of skew, 37.5 ps of slew, and the port registers within 12.4 ps of the mean arrival (review row A1). Power is 273.3 mW at TT with the four lanes. The run took 2,549 s.
 
-The scan input's path met hold with the flow's 15 ps margin at global route and lost it in detailed routing and extraction; the nine shift paths into the NoC output registers met the flow's 8 ps margin. Each would take a delay cell on a routed database; the flow has no routed ECO stage, and the lane's one ECO attempt made the router start over. They stand in the pending list with their figures.
+The scan input's path met hold with the flow's 15 ps margin at global route and lost it in detailed routing and extraction; the nine shift paths into the NoC output registers met the flow's 8 ps margin. Each would take a delay cell on a routed database; the flow had no routed ECO stage then, and the lane's one ECO attempt had made the router start over. They stood in the pending list with their figures until the fifth run.
 
 Fifth run: routed hold repair, at commit e22484e
 ------------------------------------------------
