@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane scan-final targets flat-timing signoff
+	xcheck scan-lane scan-final targets flat-timing handoff signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -157,6 +157,34 @@ targets: $(lane_dir)/final.odb $(cluster_dir)/final.odb
 $(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
 	$(call run_stage,views_TT,$@,$(lane_env) CORNER=TT,$(openroad) flow/views.tcl)
 
+# Hand-off set for chip integration
+# Each level's stream, abstract, timing views, netlist, extracted wires and constraints, with
+# the flat timing report and a checksum list. The target collects finished files and builds
+# none, so a missing one stops it.
+handoff_dir := build/handoff
+handoff_lane := $(lane_dir)/final.gds $(lane_view_dir)/bcg_lane.lef $(lane_view_dir)/bcg_lane.v \
+	$(lane_dir)/final.spef $(foreach corner,SS TT FF,$(lane_view_dir)/bcg_lane_$(corner).lib)
+handoff_cluster := $(cluster_dir)/final.gds $(cluster_dir)/views/bcg_cluster.lef \
+	$(cluster_dir)/views/bcg_cluster.v $(cluster_dir)/final.spef \
+	$(foreach corner,SS TT FF,$(cluster_dir)/views/bcg_cluster_$(corner).lib)
+
+handoff:
+	@for file in $(handoff_lane) $(handoff_cluster) $(flat_dir)/summary.txt; do \
+	    test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; done
+	rm -rf $(handoff_dir)
+	mkdir -p $(handoff_dir)/bcg_lane $(handoff_dir)/bcg_cluster
+	cp $(lane_dir)/final.gds $(handoff_dir)/bcg_lane/bcg_lane.gds
+	cp $(lane_dir)/final.spef $(handoff_dir)/bcg_lane/bcg_lane.spef
+	cp $(lane_view_dir)/bcg_lane.lef $(lane_view_dir)/bcg_lane.v $(lane_view_dir)/bcg_lane_*.lib \
+	    constraints/bcg_lane.*.sdc $(handoff_dir)/bcg_lane/
+	cp $(cluster_dir)/final.gds $(handoff_dir)/bcg_cluster/bcg_cluster.gds
+	cp $(cluster_dir)/final.spef $(handoff_dir)/bcg_cluster/bcg_cluster.spef
+	cp $(cluster_dir)/views/bcg_cluster.lef $(cluster_dir)/views/bcg_cluster.v \
+	    $(cluster_dir)/views/bcg_cluster_*.lib constraints/bcg_cluster.*.sdc $(handoff_dir)/bcg_cluster/
+	cp $(flat_dir)/summary.txt $(handoff_dir)/flat_timing.txt
+	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(grep -c . $(handoff_dir)/SHA256SUMS) files in $(handoff_dir)"
+
 # Every level to GDS, then sign-off and the own checks
 # The cluster is placed on the routed lane's views. The lane's sign-off run goes on beside the
 # cluster's build, and the cluster's run starts once it has ended, since the cluster's run reads
@@ -178,4 +206,5 @@ signoff:
 	/usr/bin/time -f 'make signoff: bcg_cluster sign-off run in %e s' \
 	    signoff run signoff/bcg_cluster.toml -j 8 || failed=1; \
 	$(MAKE) xcheck scan-final targets flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	exit $$failed

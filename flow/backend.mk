@@ -6,7 +6,8 @@ openroad_route := openroad -no_init -threads 8 -exit
 backend_common := flow/backend.tcl flow/platform.tcl flow/load.tcl
 
 .PHONY: lane-cts lane-global-route lane-detail-route lane-finish lane-views lane-backend \
-	cluster-cts cluster-global-route cluster-detail-route cluster-eco cluster-finish cluster-backend
+	cluster-cts cluster-global-route cluster-detail-route cluster-eco cluster-finish \
+	cluster-handoff-views cluster-backend
 
 # Lane
 lane_backend := $(lane_common) $(backend_common) flow/bcg_lane/backend.tcl constraints/bcg_lane.func.sdc
@@ -69,7 +70,9 @@ cluster-cts: $(cluster_dir)/7_cts.odb
 cluster-global-route: $(cluster_dir)/8_global_route.odb
 cluster-detail-route: $(cluster_dir)/9_detail_route.odb
 cluster-finish: $(cluster_dir)/final.gds
-cluster-backend: cluster-finish
+cluster-handoff-views: $(cluster_dir)/views/bcg_cluster_SS.lib $(cluster_dir)/views/bcg_cluster_TT.lib \
+	$(cluster_dir)/views/bcg_cluster_FF.lib
+cluster-backend: cluster-finish cluster-handoff-views
 
 $(cluster_dir)/stamps/cts: $(cluster_dir)/6_place.odb $(lane_view_dir)/bcg_lane_SS.lib \
 	    $(lane_view_dir)/bcg_lane_FF.lib FORCE
@@ -113,3 +116,21 @@ $(cluster_dir)/final.gds: $(cluster_dir)/stamps/finish
 	$(call run_stage,finish,$@,$(cluster_backend_env) ROUTED_DB=10_eco.odb,$(openroad) flow/finish.tcl)
 
 $(cluster_dir)/final.odb $(cluster_dir)/final.v $(cluster_dir)/final.spef: $(cluster_dir)/final.gds
+
+# The cluster's own views for chip integration, one corner a session, read through the lane's
+# views of the same corner
+$(cluster_dir)/stamps/handoff_views: $(cluster_dir)/final.gds $(lane_view_dir)/bcg_lane_TT.lib FORCE
+	$(call content_stamp,$@,$(cluster_dir)/final.odb $(cluster_dir)/final.spef flow/views.tcl \
+	    $(lane_view_dir)/bcg_lane_SS.lib $(lane_view_dir)/bcg_lane_TT.lib $(lane_view_dir)/bcg_lane_FF.lib \
+	    constraints/bcg_cluster.func.sdc flow/platform.tcl flow/bcg_cluster/settings.tcl)
+
+$(cluster_dir)/views/bcg_cluster_SS.lib: $(cluster_dir)/stamps/handoff_views
+	$(call run_stage,views_SS,$@,$(cluster_backend_env) CORNER=SS,$(openroad) flow/views.tcl)
+
+$(cluster_dir)/views/bcg_cluster_TT.lib: $(cluster_dir)/stamps/handoff_views
+	$(call run_stage,views_TT,$@,$(cluster_backend_env) CORNER=TT,$(openroad) flow/views.tcl)
+
+$(cluster_dir)/views/bcg_cluster_FF.lib: $(cluster_dir)/stamps/handoff_views
+	$(call run_stage,views_FF,$@,$(cluster_backend_env) CORNER=FF,$(openroad) flow/views.tcl)
+
+$(cluster_dir)/views/bcg_cluster.lef $(cluster_dir)/views/bcg_cluster.v: $(cluster_dir)/views/bcg_cluster_SS.lib

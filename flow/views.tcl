@@ -33,10 +33,16 @@ read_spef $build_dir/final.spef
 
 # Time the level without port drivers
 # A driving cell on the clock port would be counted into every arc of the view, so the
-# constraints are read with no_input_drive set.
-set no_input_drive 1
+# session reads a copy of the functional constraints without the lines that set one.
+set sdc_file $view_dir/${design}_$corner.sdc
+set channel [open constraints/$design.func.sdc]
+set constraints [read $channel]
+close $channel
+set channel [open $sdc_file w]
+puts -nonewline $channel [regsub -all -line {^\s*set_driving_cell\M.*$} $constraints ""]
+close $channel
 set clock_tree_built 1
-read_sdc constraints/$design.func.sdc
+read_sdc $sdc_file
 
 # Write the mean register clock arrival behind the clock pin
 # The cluster delays its own register tree by this much more than the lane's clock pin.
