@@ -158,14 +158,15 @@ $(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
 	$(call run_stage,views_TT,$@,$(lane_env) CORNER=TT,$(openroad) flow/views.tcl)
 
 # Hand-off set for chip integration
-# Each level's stream, abstract, timing views, netlist, extracted wires and constraints, with
-# the flat timing report and a checksum list. The target collects finished files and builds
-# none, so a missing one stops it.
+# Each level's stream, abstract, timing views, netlist and extracted wires, its constraints as
+# sign-off reads them in each mode, the flat timing report and a checksum list. The target
+# collects finished files and builds none of them, so a missing one stops it.
 handoff_dir := build/handoff
-handoff_lane := $(lane_dir)/final.gds $(lane_view_dir)/bcg_lane.lef $(lane_view_dir)/bcg_lane.v \
-	$(lane_dir)/final.spef $(foreach corner,SS TT FF,$(lane_view_dir)/bcg_lane_$(corner).lib)
-handoff_cluster := $(cluster_dir)/final.gds $(cluster_dir)/views/bcg_cluster.lef \
-	$(cluster_dir)/views/bcg_cluster.v $(cluster_dir)/final.spef \
+handoff_lane := $(lane_dir)/final.gds $(lane_dir)/final.odb $(lane_dir)/final.spef \
+	$(lane_view_dir)/bcg_lane.lef $(lane_view_dir)/bcg_lane.v \
+	$(foreach corner,SS TT FF,$(lane_view_dir)/bcg_lane_$(corner).lib)
+handoff_cluster := $(cluster_dir)/final.gds $(cluster_dir)/final.odb $(cluster_dir)/final.spef \
+	$(cluster_dir)/views/bcg_cluster.lef $(cluster_dir)/views/bcg_cluster.v \
 	$(foreach corner,SS TT FF,$(cluster_dir)/views/bcg_cluster_$(corner).lib)
 
 handoff:
@@ -176,11 +177,16 @@ handoff:
 	cp $(lane_dir)/final.gds $(handoff_dir)/bcg_lane/bcg_lane.gds
 	cp $(lane_dir)/final.spef $(handoff_dir)/bcg_lane/bcg_lane.spef
 	cp $(lane_view_dir)/bcg_lane.lef $(lane_view_dir)/bcg_lane.v $(lane_view_dir)/bcg_lane_*.lib \
-	    constraints/bcg_lane.*.sdc $(handoff_dir)/bcg_lane/
+	    $(handoff_dir)/bcg_lane/
 	cp $(cluster_dir)/final.gds $(handoff_dir)/bcg_cluster/bcg_cluster.gds
 	cp $(cluster_dir)/final.spef $(handoff_dir)/bcg_cluster/bcg_cluster.spef
 	cp $(cluster_dir)/views/bcg_cluster.lef $(cluster_dir)/views/bcg_cluster.v \
-	    $(cluster_dir)/views/bcg_cluster_*.lib constraints/bcg_cluster.*.sdc $(handoff_dir)/bcg_cluster/
+	    $(cluster_dir)/views/bcg_cluster_*.lib $(handoff_dir)/bcg_cluster/
+	for level in bcg_lane bcg_cluster; do for mode in func shift; do \
+	    DESIGN=$$level OUT_DIR=build/$$level LANE_VIEW_DIR=$(lane_view_dir) MODE=$$mode \
+	    SDC_FILE=$(handoff_dir)/$$level/$$level.$$mode.sdc $(openroad) flow/handoff_sdc.tcl \
+	    > $(handoff_dir)/$$level/$$level.$$mode.log 2>&1 || { tail -5 $(handoff_dir)/$$level/$$level.$$mode.log; exit 1; }; \
+	    rm $(handoff_dir)/$$level/$$level.$$mode.log; done; done
 	cp $(flat_dir)/summary.txt $(handoff_dir)/flat_timing.txt
 	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(grep -c . $(handoff_dir)/SHA256SUMS) files in $(handoff_dir)"
