@@ -1,0 +1,145 @@
+Culcairn-BCG integration notes
+==============================
+
+The cluster is delivered as one hard block, ``bcg_cluster``, with the four copies of the lane partition ``bcg_lane`` already placed, routed and merged into its layout. You place it as a macro, connect its supplies on M9, and clock and constrain it from its own timing views. The lane's files are delivered as well, because the cluster's netlist, extracted wires and flat timing refer to them.
+
+Hand-off set
+------------
+
+``make handoff`` collects the set into ``build/handoff`` from the finished layouts, with a ``SHA256SUMS`` list. It builds nothing, so run ``make signoff`` (or the level targets) first. Each level has the same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``NAME.gds``
+     - the stream of the finished level; the cluster's holds the lane's cell four times
+   * - ``NAME.lef``
+     - the abstract: outline, signal pins, supply pins on the top supply layer, and an obstruction over the whole outline on every layer that the level uses
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing views, each written in a session with only its own corner loaded and without a port driving cell
+   * - ``NAME.v``
+     - the netlist, without fill and tap cells
+   * - ``NAME.spef``
+     - the extracted wires of the level; in the cluster's, each lane is a cell
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - the constraints of each mode as sign-off reads them on the finished layout, with every port budget counted from a named register clock pin
+   * - ``flat_timing.txt``
+     - the summary of ``make flat-timing`` (see *Flat timing* in the run records)
+
+The constraints in ``constraints/`` are the sources. They place the port budgets with a procedure of the sign-off command, which finds the register clock pin nearest the mean clock arrival of the built tree. The hand-off copies are written by ``flow/handoff_sdc.tcl`` at the slow corner and name that pin, so they can be read without the sign-off command.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - 343.926 x 336.150 um (115,610 um²), origin at the lower left corner
+   * - NoC streams and ``clk``
+     - M5, on the south edge, in the router's bit order
+   * - Sideband, ``rst_n`` and scan
+     - M4, on the west edge
+   * - Signal layers
+     - M1 to M7; the abstract blocks M1 to M9 over the whole outline, so nothing is routed across the cluster
+   * - Supplies
+     - ``VDD`` and ``VSS``, 32 straps each on M9, 1.6 um wide at a 10.752 um pitch
+
+The ports and their protocols are given in the *Culcairn-BCG interface*.
+
+Clock
+-----
+
+The cluster has one clock, ``core_clk`` on ``clk``, at 1.111 ns in the functional mode and 10 ns in scan shift. Its registers are clocked well after the pin, by the cluster's balanced tree and, in the lanes, the lane's own tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean register clock arrival behind the pin
+     - SS
+     - TT
+     - FF
+   * - ``bcg_cluster``, from its ``clk`` port
+     - 400.4 ps
+     - 297.3 ps
+     - 238.7 ps
+   * - ``bcg_lane``, from its ``clk`` pin
+     - 244.5 ps
+     - 186.2 ps
+     - 152.3 ps
+
+The figures are the view sessions' own (``build/*/views/*.latency``, from ``make cluster-backend`` and ``make lane-backend`` on the signed-off layouts). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. The timing views contain the same relationship as setup and hold arcs referred to the pin. For example, at SS ``s_axis_tdata[0]`` may arrive up to 224 ps after the edge at the pin and must be held for 258 ps after it, and at FF it must be held for 159 ps after it.
+
+Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (12.4 ps at the worst, *Cluster routing and sign-off run*, fifth run).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Outside the cluster, setup
+     - Outside, hold
+   * - ``s_axis_*``, ``m_axis_*``
+     - 722 ps (65% of the period)
+     - 0 ps
+   * - ``tc_done``, ``tc_brk_irq``, ``rst_n``
+     - 500 ps
+     - 0 ps
+   * - ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - 333 ps (30% of the period)
+     - 0 ps
+
+Each port is specified with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load, with 33 ps of setup and 8 ps of hold uncertainty and 5% derates. The shift mode keeps the same budgets at its 10 ns period.
+
+Reset
+-----
+
+``rst_n`` is synchronous, active low, and must stay asserted for at least 4 clock cycles. The router must close and discard any open packet on both streams across a reset, because the cluster takes the first input beat after reset as a header and cannot end a packet that reset cut short. The details are in the *Culcairn-BCG interface*, section *Reset*.
+
+Scan
+----
+
+The cluster has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``: 16 from the lanes (1,398 or 1,399 flops each) and 4 of its own (1,298 or 1,299), 27,567 flops in all. ``scan_en`` high selects shift, and the shift mode is timed at 100 MHz. The ASAP7 scan flop has only an inverted output, so data inverts at every stage of a chain. Clock gates open while ``scan_en`` is high.
+
+Functional sign-off holds ``scan_en`` low and shift sign-off holds it high, so the paths from ``scan_en`` to the clock gates' test enables are not timed at speed. In the flow's own report, with ``scan_en`` free, they miss setup by up to 144 ps at SS. A capture scheme that switches ``scan_en`` at speed needs them closed first.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Workload power at TT, with the four lanes
+     - 273.3 mW
+     - *Cluster routing and sign-off run*, fifth run
+   * - Lane workload power at TT
+     - 57.3 mW
+     - *Lane sign-off run*, fourth run
+   * - Static drop, cluster grid
+     - 1.65% on VDD, 1.49% on VSS, against 2%
+     - *Cluster routing and sign-off run*, fifth run
+   * - Static drop, lane grid
+     - 0.20% on each rail, against 1%
+     - *Lane sign-off run*, fourth run
+
+The cluster's drop was computed with ideal supplies on all 32 M9 straps of each rail. Your bumps or straps must feed every M9 strap along its length, or the drop must be analysed again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
+
+Known limits
+------------
+
+- The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
+- The lane's outline is 1.3% under the floorplan's sizing rule, and the routed lane uses 52.3% of its core against the 53% target.
