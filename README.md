@@ -10,25 +10,25 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 Figures come from the runs recorded in `runs/`, named in the last column by the record's title or the make target. The lane was built by `make signoff` at commit 686eb18 and signed off at 7d7b2d4 (its build is unchanged by the later flow commits, see *Lane sign-off run*); the cluster was built at 7d7b2d4 up to detailed routing, carried through the routed hold repair and finished at e22484e, and signed off with the empty pending list of 5fc0f3c; flat timing, the scan shift and the target checks ran on those layouts at 5fc0f3c. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics; hold is also at TT and FF.
 
-| Target | Limit | Result | Run |
-| --- | --- | --- | --- |
-| Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `+test=workload` in both sign-off runs |
-| Gather latency, farthest bank, no conflicts | at most 8 | 5 (bench probe), 5 for all 32 lane and bank pairs (crossbar bench) | bench `+test=workload`; `tests/crossbar` |
-| Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
-| Lane setup and hold slack, both modes | at least 0 | +32.4 ps setup, +3.4 ps hold | *Lane sign-off run*, fourth run |
-| Cluster setup and hold slack, both modes | at least 0 | setup +6.1 ps; hold +12.9 ps at SS, +6.3 ps at TT, +3.2 ps at FF | *Cluster routing and sign-off run*, fifth run |
-| Flat timing across both levels | reported | setup +5.9 ps; hold +12.9 ps at SS and +3.2 ps at FF in func, +14.3 and +4.9 ps in shift; within 3.2 ps of the lane alone and 4.1 ps of the cluster alone | *Flat timing* |
-| Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` (*Target and scan checks on the finished layouts*) |
-| Lane utilization, routed | 53% | 52.3% | *Lane sign-off run*, fourth run; `make targets` |
-| Channel between lanes | at most 12 um | 11.872 um | `make targets` |
-| SLVT share | at most 25% of cells | lane 0%, cluster 0% (cluster 0.2% RVT, 99.8% LVT) | `make targets`; cluster finish log |
-| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS; cluster 1.65% on VDD, 1.49% on VSS | both sign-off runs (cluster: fifth run) |
-| Workload power at TT | reported | lane 57.3 mW; cluster 273.3 mW with its four lanes | both sign-off runs (cluster: fifth run) |
-| Coverage | 90% lines and branches | 99.2% lines, 99.3% branches (cluster bench); 99.8% and 99.5% in the lane configuration | both sign-off runs |
-| Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | cluster sign-off runs, CI |
-| Mutants, lane configuration | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | *Lane sign-off run* |
-| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops through the four lanes; both pass | `make scan-final` |
-| Four-state reset check | no unknown control output | 6 of 6 known after reset | `make xcheck` in `make signoff` |
+| Target | Limit | Result | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `+test=workload` in both sign-off runs | 7d7b2d4, 5fc0f3c |
+| Gather latency, farthest bank, no conflicts | at most 8 | 5 (bench probe), 5 for all 32 lane and bank pairs (crossbar bench) | bench `+test=workload`; `tests/crossbar` | 5fc0f3c |
+| Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs | 7d7b2d4, 5fc0f3c |
+| Lane setup and hold slack, both modes | at least 0 | +32.4 ps setup, +3.4 ps hold | *Lane sign-off run*, fourth run | 7d7b2d4 |
+| Cluster setup and hold slack, both modes | at least 0 | setup +6.1 ps; hold +12.9 ps at SS, +6.3 ps at TT, +3.2 ps at FF | *Cluster routing and sign-off run*, fifth run | 5fc0f3c |
+| Flat timing across both levels | reported | setup +5.9 ps; hold +12.9 ps at SS and +3.2 ps at FF in func, +14.3 and +4.9 ps in shift; within 3.2 ps of the lane alone and 4.1 ps of the cluster alone | *Flat timing* | 5fc0f3c |
+| Cluster aspect | at most 1.2 | 1.023 (343.926 x 336.150 um) | `make targets` (*Target and scan checks on the finished layouts*) | 5fc0f3c |
+| Lane utilization, routed | 53% | 52.3% | *Lane sign-off run*, fourth run; `make targets` | 7d7b2d4, 5fc0f3c |
+| Channel between lanes | at most 12 um | 11.872 um | `make targets` | 5fc0f3c |
+| SLVT share | at most 25% of cells | lane 0%, cluster 0% (cluster 0.2% RVT, 99.8% LVT) | `make targets`; cluster finish log | 5fc0f3c |
+| Static IR drop | 1% lane, 2% cluster | lane 0.20% on VDD and VSS; cluster 1.65% on VDD, 1.49% on VSS | both sign-off runs (cluster: fifth run) | 7d7b2d4, 5fc0f3c |
+| Workload power at TT | reported | lane 57.3 mW; cluster 273.3 mW with its four lanes | both sign-off runs (cluster: fifth run) | 7d7b2d4, 5fc0f3c |
+| Coverage | 90% lines and branches | 99.2% lines, 99.3% branches (cluster bench); 99.8% and 99.5% in the lane configuration | both sign-off runs | 7d7b2d4, 5fc0f3c |
+| Mutants, cluster configuration | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | cluster sign-off runs, CI | 5fc0f3c |
+| Mutants, lane configuration | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | *Lane sign-off run* | 7d7b2d4 |
+| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops through the four lanes; both pass | `make scan-final` | 5fc0f3c |
+| Four-state reset check | no unknown control output | 6 of 6 known after reset | `make xcheck` in `make signoff` | 5fc0f3c |
 
 ## Outlines
 
@@ -57,7 +57,7 @@ The RTL is frozen at commit c84bb75. The last changes before the freeze came fro
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the design review table with a covering run for every row, the reference model and its cases, the full RTL, the cluster testbench (nine runs, both figures), coverage and the mutants of both configurations, the crossbar testbench, the four-state reset check, both levels' floorplans, power grids, clock trees, routing and GDS, the lane's timing views, the cluster's routed hold repair, the scan shift check on the routed netlists, the own target checks and the flat timing script. Both levels are signed off, and `signoff/pending` is empty.
+Closed: the specification and interface (`doc/`), the design review table with a covering run for every row, the reference model and its cases, the full RTL, the cluster testbench (nine runs, both figures), coverage and the mutants of both configurations, the crossbar testbench, the four-state reset check, both levels' floorplans, power grids, clock trees, routing and GDS, both levels' hand-off views and the hand-off set, the cluster's routed hold repair, the scan shift check on the routed netlists, the own target checks and the flat timing script. Both levels are signed off, and `signoff/pending` is empty.
 
 Open or listed:
 
@@ -68,6 +68,10 @@ Open or listed:
 `make signoff` ran twice with both levels' build folders empty. The second run, in a clean clone, signed both levels off: `SIGNOFF PASS bcg_lane` and `SIGNOFF PASS bcg_cluster`, with the scan shift, the four-state check, the target checks and flat timing passing after them. The clone started at commit 44fa866 and was brought to e22484e while its lane routed and to 5fc0f3c before the cluster's sign-off run; no file that a lane stage reads changed in those steps. The lane took 4,735 s from synthesis to its three timing views (detailed routing 3,325 s on 12 threads, beside other runs), the lane's sign-off run 1,141 s beside the cluster's build, the cluster 3,633 s from synthesis to GDS (detailed routing 2,221 s on 8 threads, the routed hold repair 57 s) and the cluster's sign-off run 2,029 s. Both final netlists, the repair's list of 27 cells and the flat timing figures equal those of the signed-off layouts above.
 
 The first run, from commit 686eb18, took 3,870 s for the lane, 988 s for the lane's sign-off run, 3,115 s for the cluster and 1,880 s for the cluster's sign-off run. That cluster had a netlist loop at eight scan outputs, and the target's last step rebuilt the cluster on the placed lane's views, since it did not pass the routed lane's database; both faults are fixed (commit 7d7b2d4). The record is in *Cluster routing and sign-off run*.
+
+## Hand-off
+
+`make handoff` collects each level's GDS, abstract (LEF), timing views at SS, TT and FF (Liberty), netlist, extracted wires (SPEF) and constraints of both modes, with the flat timing summary and a checksum list. The timing views are written in a session of one corner each, without a port driving cell, and the constraints as sign-off reads them on the finished layout. The *Culcairn-BCG integration notes* give the pins, supplies, clock insertion delays, budgets and known limits for placing the cluster.
 
 ## Running
 
@@ -82,14 +86,15 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | Target | Does |
 | --- | --- |
 | `make lane-place`, `make cluster-place` | a level through detailed placement |
-| `make lane-backend`, `make cluster-backend` | clock tree, routing, GDS and the lane's views; the cluster's routed hold repair (`make cluster-eco`) runs between its detailed routing and finish |
+| `make lane-backend`, `make cluster-backend` | clock tree, routing, GDS and each level's abstract, timing views and netlist; the cluster's routed hold repair (`make cluster-eco`) runs between its detailed routing and finish |
 | `make lane-check` | floorplan and scan targets of the placed lane |
 | `make targets` | floorplan, layer, Vt and scan targets of both finished layouts |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make scan-lane`, `make scan-final` | scan shift through every chain of the placed lane, or of both routed netlists |
 | `make flat-timing` | both levels timed flat in OpenSTA, and each level alone |
 | `make cluster-final-image` | the layout picture above |
-| `make signoff` | every level from a clean checkout, the sign-off runs and the checks above |
+| `make handoff` | the hand-off set of both levels in `build/handoff`, from the finished layouts |
+| `make signoff` | every level from a clean checkout, the sign-off runs, the checks above and the hand-off set |
 
 Build the lane before the cluster, which reads the lane's views and GDS. The cluster's placement takes the lane's abstract and timing views from `cluster_lane_db`, by default the placed lane (`build/bcg_lane/6_place.odb`); give `cluster_lane_db=build/bcg_lane/final.odb` to build on the routed lane, as `make signoff` does. Stages rerun when the content of their inputs changes, not their dates.
 
