@@ -136,7 +136,7 @@ Power
      - 0.20% on each rail, against 1%
      - *Lane sign-off run*, fourth run
 
-The cluster's drop was computed with ideal supplies on all 32 M9 straps of each rail. Your bumps or straps must feed every M9 strap along its length, or the drop must be analysed again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
+The cluster's drop was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
 
 Known limits
 ------------

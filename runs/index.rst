@@ -216,5 +216,15 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean
      - same netlists as the signed-off layouts
      - *Cluster routing and sign-off run*
+   * - cluster, feed trials at 110 and 36 bumps a rail
+     - bcg_cluster
+     - power and drop only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - drop 2.27% and 3.30% on VDD, against 2%
+     - *Hand-off views and power-feed trials*
 
-Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Four-state reset check*, *Target and scan checks on the finished layouts* and *Flat timing*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing* and *Hand-off views and power-feed trials*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
