@@ -99,7 +99,7 @@ Port budgets
      - 333 ps (30% of the period)
      - 0 ps
 
-Each port is specified with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load, with 33 ps of setup and 8 ps of hold uncertainty and 5% derates. The shift mode keeps the same budgets at its 10 ns period.
+Each port is specified with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load, with 33 ps of setup and 8 ps of hold uncertainty and 5% derates. The shift mode keeps the same shares of its 10 ns period, and the sideband and ``rst_n`` keep 500 ps.
 
 Reset
 -----
