@@ -182,3 +182,20 @@ Hold is +12.9 ps at SS, +6.3 ps at TT and +3.2 ps at FF in both modes, and setup
    Flat slack lies within 3.2 ps of the lane alone and within 4.1 ps of the cluster alone.
 
 The clone holds no locked limits beside it, so its runs list ``lock`` as not applicable; the signed-off runs above compared them. The routed hold repair chose the same 27 cells, both final netlists are byte for byte those of the fifth run and the lane's fourth, and the flat timing figures are the same.
+
+Third ``make signoff``, with the hand-off set
+---------------------------------------------
+
+The third run started from a clean clone of commit 5c9648b, with empty build folders and an empty ``HOME``, and ran unchanged to its end. Its ``cluster-backend`` step now writes the cluster's abstract, timing views and netlist, and its last step collects the hand-off set (*Hand-off views and power-feed trials*). Its lines were:
+
+.. code-block:: text
+
+   make signoff: bcg_lane to GDS and views in 3953.12 s
+   make signoff: bcg_cluster to GDS in 3186.04 s
+   SIGNOFF PASS bcg_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   make signoff: bcg_lane sign-off run in 1013.46 s
+   SIGNOFF PASS bcg_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   make signoff: bcg_cluster sign-off run in 1885.79 s
+   handoff: 19 files in build/handoff
+
+Detailed routing took 2,770 s in the lane and 1,885 s in the cluster, on 8 threads each. The whole target took 2 h 42 min and ended with status 0. Both final netlists, the repair's 27 cells, the lane's views, the cluster's views and the flat timing summary equal those of the signed-off layouts.

@@ -216,6 +216,16 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean
      - same netlists as the signed-off layouts
      - *Cluster routing and sign-off run*
+   * - both levels, third ``make signoff`` with the hand-off set
+     - bcg_lane, bcg_cluster
+     - GDS, views, sign-off runs: PASS, PASS
+     - +32.4 ps, +6.1 ps
+     - 0
+     - +3.4 ps, +3.2 ps
+     - 0
+     - 0 router markers, DRC sample clean
+     - same netlists and views as the signed-off layouts
+     - *Cluster routing and sign-off run*
    * - cluster, feed trials at 110 and 36 bumps a rail
      - bcg_cluster
      - power and drop only

@@ -65,7 +65,9 @@ Open or listed:
 - The cluster's hold repair runs after detailed routing only in the cluster. The lane keeps its 12 ps margin through routing and has no such stage.
 - With `scan_en` free, as the flow times it, the paths from `scan_en` to the clock gates' test enables miss setup by up to 144 ps at SS in the flow's own final report. Each mode holds `scan_en` constant, so sign-off does not time them, and the flow marks them false for setup while it repairs; a scan test that switches `scan_en` at speed would need them closed.
 
-`make signoff` ran twice with both levels' build folders empty. The second run, in a clean clone, signed both levels off: `SIGNOFF PASS bcg_lane` and `SIGNOFF PASS bcg_cluster`, with the scan shift, the four-state check, the target checks and flat timing passing after them. The clone started at commit 44fa866 and was brought to e22484e while its lane routed and to 5fc0f3c before the cluster's sign-off run; no file that a lane stage reads changed in those steps. The lane took 4,735 s from synthesis to its three timing views (detailed routing 3,325 s on 12 threads, beside other runs), the lane's sign-off run 1,141 s beside the cluster's build, the cluster 3,633 s from synthesis to GDS (detailed routing 2,221 s on 8 threads, the routed hold repair 57 s) and the cluster's sign-off run 2,029 s. Both final netlists, the repair's list of 27 cells and the flat timing figures equal those of the signed-off layouts above.
+`make signoff` ran three times with both levels' build folders empty. The third run, in a clean clone of commit 5c9648b with an empty `HOME`, also built the cluster's hand-off views and the hand-off set. Both levels gave `SIGNOFF PASS`, the scan shift, the four-state check, the target checks and flat timing passed, and the whole target ended with status 0 after 2 h 42 min. The lane took 3,953 s to its three timing views (detailed routing 2,770 s on 8 threads), the lane's sign-off run 1,013 s, the cluster 3,186 s to GDS and its views (detailed routing 1,885 s) and the cluster's sign-off run 1,886 s. Both final netlists, the repair's cell list, the lane's views and the cluster's views and flat timing summary equal those of the signed-off layouts.
+
+The second run, in a clean clone, signed both levels off: `SIGNOFF PASS bcg_lane` and `SIGNOFF PASS bcg_cluster`, with the scan shift, the four-state check, the target checks and flat timing passing after them. The clone started at commit 44fa866 and was brought to e22484e while its lane routed and to 5fc0f3c before the cluster's sign-off run; no file that a lane stage reads changed in those steps. The lane took 4,735 s from synthesis to its three timing views (detailed routing 3,325 s on 12 threads, beside other runs), the lane's sign-off run 1,141 s beside the cluster's build, the cluster 3,633 s from synthesis to GDS (detailed routing 2,221 s on 8 threads, the routed hold repair 57 s) and the cluster's sign-off run 2,029 s. Both final netlists, the repair's list of 27 cells and the flat timing figures equal those of the signed-off layouts above.
 
 The first run, from commit 686eb18, took 3,870 s for the lane, 988 s for the lane's sign-off run, 3,115 s for the cluster and 1,880 s for the cluster's sign-off run. That cluster had a netlist loop at eight scan outputs, and the target's last step rebuilt the cluster on the placed lane's views, since it did not pass the routed lane's database; both faults are fixed (commit 7d7b2d4). The record is in *Cluster routing and sign-off run*.
 
