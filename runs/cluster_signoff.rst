@@ -196,6 +196,10 @@ The third run started from a clean clone of commit 5c9648b, with empty build fol
    make signoff: bcg_lane sign-off run in 1013.46 s
    SIGNOFF PASS bcg_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    make signoff: bcg_cluster sign-off run in 1885.79 s
+   control outputs known after reset: 6 of 6, in 411 cycles
+   Lane check: every target met but 1 listed miss
+   Cluster check: every target met
+   Flat slack lies within 3.2 ps of the lane alone and within 4.1 ps of the cluster alone.
    handoff: 19 files in build/handoff
 
 Detailed routing took 2,770 s in the lane and 1,885 s in the cluster, on 8 threads each. The whole target took 2 h 42 min and ended with status 0. Both final netlists, the repair's 27 cells, the lane's views, the cluster's views and the flat timing summary equal those of the signed-off layouts.
