@@ -6,8 +6,14 @@ set build_dir $::env(OUT_DIR)
 source flow/$design/settings.tcl
 source flow/$design/backend.tcl
 set corner $::env(CORNER)
-set view_dir $build_dir/views
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 file mkdir $view_dir
+
+# Early views of a database as it stands
+# The cluster is floorplanned and placed on views of the lane's latest database, read as a
+# placed lane is, with wires estimated from placement and an ideal clock. Hand-off views come
+# from the finished level with its extracted wires and built tree.
+set early [info exists ::env(VIEW_DB)]
 source $platform_dir/liberty_suppressions.tcl
 
 # Read the timing views of this corner alone
@@ -27,9 +33,14 @@ foreach macro $macros {
     read_liberty [macro_lib $macro $corner]
 }
 
-# Read the routed level and its extracted wires
-read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+# Read the level and its wires
+if {$early} {
+    read_db $::env(VIEW_DB)
+    source $platform_dir/setRC.tcl
+} else {
+    read_db $build_dir/final.odb
+    read_spef $build_dir/final.spef
+}
 
 # Time the level without port drivers
 # A driving cell on the clock port would be counted into every arc of the view, so the
@@ -41,21 +52,28 @@ close $channel
 set channel [open $sdc_file w]
 puts -nonewline $channel [regsub -all -line {^\s*set_driving_cell\M.*$} $constraints ""]
 close $channel
-set clock_tree_built 1
-read_sdc $sdc_file
+if {$early} {
+    read_sdc $sdc_file
+    estimate_parasitics -placement
+} else {
+    set clock_tree_built 1
+    read_sdc $sdc_file
+}
 
 # Write the mean register clock arrival behind the clock pin
 # The cluster delays its own register tree by this much more than the lane's clock pin.
-set total 0.0
-set registers [sta::all_registers -clock_pins]
-foreach pin $registers {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+if {!$early} {
+    set total 0.0
+    set registers [sta::all_registers -clock_pins]
+    foreach pin $registers {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set latency_file $view_dir/${design}_$corner.latency
+    set channel [open $latency_file w]
+    puts $channel [format "%.1f" [expr {$total / [llength $registers]}]]
+    close $channel
+    puts "Views: wrote $latency_file"
 }
-set latency_file $view_dir/${design}_$corner.latency
-set channel [open $latency_file w]
-puts $channel [format "%.1f" [expr {$total / [llength $registers]}]]
-close $channel
-puts "Views: wrote $latency_file"
 
 # Write the timing view
 set lib_file $view_dir/${design}_$corner.lib
@@ -64,8 +82,10 @@ puts "Views: wrote $lib_file"
 
 # Write the netlist and the abstract in the session of the first corner
 if {$corner eq [lindex $corners 0]} {
-    write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_$main_suffix] $view_dir/$design.v
-    puts "Views: wrote $view_dir/$design.v"
+    if {!$early} {
+        write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_$main_suffix] $view_dir/$design.v
+        puts "Views: wrote $view_dir/$design.v"
+    }
 
     # Cover every layer that the level uses
     # The cluster then routes over a lane only on M7.

@@ -23,21 +23,21 @@ cluster-pins: $(cluster_dir)/4_pins.odb
 cluster-global-place: $(cluster_dir)/5_global_place.odb
 cluster-place: $(cluster_dir)/6_place.odb
 
-# Lane abstract and timing views, one corner a session
+# Early lane abstract and timing views, one corner a session
 # The flow reads the slow and fast views, and sign-off also wants a typical one.
 $(cluster_dir)/stamps/views: FORCE
 	@test -f $(cluster_lane_db) || { echo "make: $(cluster_lane_db) is missing, place the lane first"; exit 1; }
-	$(call content_stamp,$@,$(cluster_lane_db) flow/bcg_cluster/lane_views.tcl \
-	    constraints/bcg_lane.func.sdc flow/platform.tcl flow/bcg_lane/settings.tcl)
+	$(call content_stamp,$@,$(cluster_lane_db) flow/views.tcl constraints/bcg_lane.func.sdc \
+	    flow/platform.tcl flow/bcg_lane/settings.tcl flow/bcg_lane/backend.tcl)
 
 $(cluster_views)/bcg_lane_SS.lib: $(cluster_dir)/stamps/views
-	$(call run_stage,views_SS,$@,CORNER=SS VIEW_DIR=$(cluster_views) LANE_DB=$(cluster_lane_db),$(openroad) flow/bcg_cluster/lane_views.tcl)
+	$(call run_stage,views_SS,$@,$(lane_env) CORNER=SS VIEW_DIR=$(cluster_views) VIEW_DB=$(cluster_lane_db),$(openroad) flow/views.tcl)
 
 $(cluster_views)/bcg_lane_TT.lib: $(cluster_dir)/stamps/views
-	$(call run_stage,views_TT,$@,CORNER=TT VIEW_DIR=$(cluster_views) LANE_DB=$(cluster_lane_db),$(openroad) flow/bcg_cluster/lane_views.tcl)
+	$(call run_stage,views_TT,$@,$(lane_env) CORNER=TT VIEW_DIR=$(cluster_views) VIEW_DB=$(cluster_lane_db),$(openroad) flow/views.tcl)
 
 $(cluster_views)/bcg_lane_FF.lib: $(cluster_dir)/stamps/views
-	$(call run_stage,views_FF,$@,CORNER=FF VIEW_DIR=$(cluster_views) LANE_DB=$(cluster_lane_db),$(openroad) flow/bcg_cluster/lane_views.tcl)
+	$(call run_stage,views_FF,$@,$(lane_env) CORNER=FF VIEW_DIR=$(cluster_views) VIEW_DB=$(cluster_lane_db),$(openroad) flow/views.tcl)
 
 # The slow session writes the abstract too
 $(cluster_views)/bcg_lane.lef: $(cluster_views)/bcg_lane_SS.lib

@@ -8,7 +8,7 @@ set flatten_modules {sram_* clock_gate reset_stage round_robin_arbiter}
 
 # Lane views
 # The lane comes in as its abstract and one timing view a corner, written from its own
-# database by lane_views.tcl.
+# database by views.tcl.
 set lane_view_dir [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/bcg_cluster/lane"}]
 proc macro_lef {name} {
     if {$name eq "bcg_lane"} {
