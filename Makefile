@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane scan-final targets flat-timing handoff signoff
+	xcheck scan-lane scan-final targets flat-timing handoff images signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -83,12 +83,12 @@ $(lane_dir)/6_place.odb: $(lane_dir)/stamps/place
 
 # Floorplan and scan targets on the placed lane
 lane-check: $(lane_dir)/6_place.odb
-	$(lane_env) CHECK_DB=$< $(openroad) flow/bcg_lane/check_floorplan.tcl
+	$(lane_env) CHECK_DB=$< $(openroad) flow/check_floorplan.tcl
 
 # Lane through global placement, with the flow's own checks
 ci-lane: $(lane_dir)/5_global_place.odb
 	for mode in func shift; do MODE=$$mode $(lane_env) CHECK_DB=$< $(openroad) flow/ci_check.tcl || exit 1; done
-	$(lane_env) CHECK_DB=$< $(openroad) flow/bcg_lane/check_floorplan.tcl
+	$(lane_env) CHECK_DB=$< $(openroad) flow/check_floorplan.tcl
 
 clean-lane:
 	rm -rf $(lane_dir)
@@ -150,8 +150,18 @@ scan-final: $(lane_dir)/final.v $(cluster_dir)/final.v
 
 # Floorplan, layer, Vt and scan targets on the finished layouts
 targets: $(lane_dir)/final.odb $(cluster_dir)/final.odb
-	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/bcg_lane/check_floorplan.tcl
-	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/bcg_cluster/check_floorplan.tcl
+	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/check_floorplan.tcl
+	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/check_floorplan.tcl
+
+# Floorplan pictures of the finished lane and cluster
+# The cluster's stream holds the lane's layout, and the shapes come from both databases.
+image_dir ?= runs/images
+
+images:
+	@for file in $(lane_dir)/final.gds $(lane_dir)/final.odb $(cluster_dir)/final.gds $(cluster_dir)/final.odb; do \
+	    test -s $$file || { echo "images: $$file is missing"; exit 1; }; done
+	BUILD_DIR=build SHAPES_DIR=build/images $(openroad) flow/layout_shapes.tcl
+	$${PYTHON_EXE:-python3} flow/layout_images.py --build build --shapes build/images --out $(image_dir)
 
 # Typical lane view, which sign-off reads beside the slow and fast ones
 $(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
@@ -159,8 +169,8 @@ $(lane_view_dir)/bcg_lane_TT.lib: $(lane_dir)/stamps/views
 
 # Hand-off set for chip integration
 # Each level's stream, abstract, timing views, netlist and extracted wires, its constraints as
-# sign-off reads them in each mode, the flat timing report and a checksum list. The target
-# collects finished files and builds none of them, so a missing one stops it.
+# sign-off reads them in each mode and corner, the flat timing report and a checksum list. The
+# target collects finished files and builds none of them, so a missing one stops it.
 handoff_dir := build/handoff
 handoff_lane := $(lane_dir)/final.gds $(lane_dir)/final.odb $(lane_dir)/final.spef \
 	$(lane_view_dir)/bcg_lane.lef $(lane_view_dir)/bcg_lane.v \
@@ -182,16 +192,17 @@ handoff:
 	cp $(cluster_dir)/final.spef $(handoff_dir)/bcg_cluster/bcg_cluster.spef
 	cp $(cluster_dir)/views/bcg_cluster.lef $(cluster_dir)/views/bcg_cluster.v \
 	    $(cluster_dir)/views/bcg_cluster_*.lib $(handoff_dir)/bcg_cluster/
-	for level in bcg_lane bcg_cluster; do for mode in func shift; do \
-	    DESIGN=$$level OUT_DIR=build/$$level LANE_VIEW_DIR=$(lane_view_dir) MODE=$$mode \
-	    SDC_FILE=$(handoff_dir)/$$level/$$level.$$mode.sdc $(openroad) flow/handoff_sdc.tcl \
-	    > $(handoff_dir)/$$level/$$level.$$mode.log 2>&1 || { tail -5 $(handoff_dir)/$$level/$$level.$$mode.log; exit 1; }; \
-	    rm $(handoff_dir)/$$level/$$level.$$mode.log; done; done
+	for level in bcg_lane bcg_cluster; do for mode in func shift; do for corner in SS TT FF; do \
+	    name=$(handoff_dir)/$$level/$${level}_$$corner.$$mode; \
+	    DESIGN=$$level OUT_DIR=build/$$level LANE_VIEW_DIR=$(lane_view_dir) MODE=$$mode CORNER=$$corner \
+	    SDC_FILE=$$name.sdc $(openroad) flow/handoff_sdc.tcl > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
+	    rm $$name.log; done; done; done
 	cp $(flat_dir)/summary.txt $(handoff_dir)/flat_timing.txt
 	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(grep -c . $(handoff_dir)/SHA256SUMS) files in $(handoff_dir)"
 
-# Every level to GDS, then sign-off and the own checks
+# Every level to GDS, then sign-off, the own checks, the hand-off set and the pictures
+# A release runs the sign-off with signoff_flags=--release, under which an open item fails.
 # The cluster is placed on the routed lane's views. The lane's sign-off run goes on beside the
 # cluster's build, and the cluster's run starts once it has ended, since the cluster's run reads
 # the lane's verdict and power. Every step runs even when one before it fails, and the target
@@ -202,7 +213,7 @@ signoff:
 	    $(MAKE) lane-place lane-backend $(lane_view_dir)/bcg_lane_TT.lib || failed=1; \
 	mkdir -p build/logs; \
 	( /usr/bin/time -f 'make signoff: bcg_lane sign-off run in %e s' \
-	    signoff run signoff/bcg_lane.toml -j 6 > build/logs/signoff_bcg_lane.log 2>&1; \
+	    signoff run signoff/bcg_lane.toml -j 6 $(signoff_flags) > build/logs/signoff_bcg_lane.log 2>&1; \
 	    echo $$? > build/logs/signoff_bcg_lane.rc ) & \
 	/usr/bin/time -f 'make signoff: bcg_cluster to GDS in %e s' \
 	    $(MAKE) cluster-place cluster-backend cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
@@ -210,7 +221,8 @@ signoff:
 	tail -n 3 build/logs/signoff_bcg_lane.log; \
 	test "$$(cat build/logs/signoff_bcg_lane.rc)" = 0 || failed=1; \
 	/usr/bin/time -f 'make signoff: bcg_cluster sign-off run in %e s' \
-	    signoff run signoff/bcg_cluster.toml -j 8 || failed=1; \
+	    signoff run signoff/bcg_cluster.toml -j 8 $(signoff_flags) || failed=1; \
 	$(MAKE) xcheck scan-final targets flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
 	$(MAKE) handoff || failed=1; \
+	$(MAKE) images image_dir=build/images || failed=1; \
 	exit $$failed

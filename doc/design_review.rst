@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A lane sized at 53% from its first synthesis reads 56% placed and 57 to 61% routed after scan, taps, the tree and repair.
      - medium
      - The lane is sized as (SRAM area + 1.25 x synthesized cell area + taps) / 0.53, judged on the routed lane.
-     - ``flow/bcg_lane/check_floorplan.tcl`` on the placed lane (49.4%) and, through ``make targets``, on the routed lane (51.5%)
+     - ``flow/check_floorplan.tcl`` on the placed lane (49.4%) and, through ``make targets``, on the routed lane (51.5%)
    * - R9
      - Mirrored lanes put pins off the top's tracks, and no origin fixes both M4 and M6.
      - medium

@@ -5,22 +5,25 @@ set design $::env(DESIGN)
 set build_dir $::env(OUT_DIR)
 source flow/$design/settings.tcl
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set sdc_file $::env(SDC_FILE)
 source $platform_dir/liberty_suppressions.tcl
 
-# Read the slow corner's timing views
+# Read the timing views of this corner alone
+# The budgets count from the register clock pin nearest the mean arrival, and both the pin and
+# its arrival change with the corner, so each corner gets its own copy.
 foreach flavour $flavours {
-    foreach file [cell_libraries SS $flavour] {
+    foreach file [cell_libraries $corner $flavour] {
         read_liberty $file
     }
 }
-foreach file [cell_libraries SS RVT] {
+foreach file [cell_libraries $corner RVT] {
     if {[regexp {_(INVBUF|SEQ)_} $file]} {
         read_liberty $file
     }
 }
 foreach macro $macros {
-    read_liberty [macro_lib $macro SS]
+    read_liberty [macro_lib $macro $corner]
 }
 
 # Read the finished level

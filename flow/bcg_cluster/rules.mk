@@ -12,7 +12,7 @@ cluster_rtl := $(filter-out rtl/bcg_lane.v,$(sort $(wildcard rtl/*.v)))
 cluster_lane_db ?= build/bcg_lane/6_place.odb
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-pdn cluster-pins \
-	cluster-global-place cluster-place cluster-check ci-cluster cluster-image cluster-final-image clean-cluster
+	cluster-global-place cluster-place cluster-check ci-cluster clean-cluster
 
 cluster-views: $(cluster_views)/bcg_lane_SS.lib $(cluster_views)/bcg_lane_TT.lib \
 	$(cluster_views)/bcg_lane_FF.lib
@@ -90,21 +90,12 @@ $(cluster_dir)/6_place.odb: $(cluster_dir)/stamps/place
 
 # Floorplan and scan targets on the placed cluster
 cluster-check: $(cluster_dir)/6_place.odb
-	$(cluster_env) CHECK_DB=$< $(openroad) flow/bcg_cluster/check_floorplan.tcl
+	$(cluster_env) CHECK_DB=$< $(openroad) flow/check_floorplan.tcl
 
 # Cluster through global placement, with the flow's own checks
 ci-cluster: $(cluster_dir)/5_global_place.odb
 	for mode in func shift; do MODE=$$mode $(cluster_env) CHECK_DB=$< $(openroad) flow/ci_check.tcl || exit 1; done
-	$(cluster_env) CHECK_DB=$< $(openroad) flow/bcg_cluster/check_floorplan.tcl
-
-# Picture of the placed cluster
-# The layout viewer draws without a display on Qt's offscreen platform.
-cluster-image: $(cluster_dir)/6_place.odb
-	$(cluster_env) QT_QPA_PLATFORM=offscreen $(openroad) flow/bcg_cluster/image.tcl
-
-# Picture of the finished cluster
-cluster-final-image: $(cluster_dir)/final.odb
-	$(cluster_env) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(openroad) flow/bcg_cluster/image.tcl
+	$(cluster_env) CHECK_DB=$< $(openroad) flow/check_floorplan.tcl
 
 clean-cluster:
 	rm -rf $(cluster_dir)

@@ -1,38 +1,14 @@
-# Lane floorplan and scan check
+# Lane floorplan targets
 
-source flow/load.tcl
-read_db $::env(CHECK_DB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set failures 0
+set check_prefix "Lane check:"
 
 # Listed misses
-# A listed target still prints its figure and a miss, and does not fail the check. A listed
-# target that is met fails, so that the list is kept up to date.
 set listed_misses {
     "outline area um2"
     "synthesis that names each flop after its register gave 43,289 cells, 1,220 more than the
      outline was drawn for, so the sizing rule (1.25 times the synthesized cell area, at 53%)
      asks 1.3% more than the drawn outline; the outline is held by the cluster's track grid
      and its corners, and the lane's measured utilization stays under 53%"
-}
-set listed 0
-
-proc figure {name value limit pass} {
-    set state [expr {$pass ? "pass" : "FAIL"}]
-    if {[dict exists $::listed_misses $name]} {
-        set state [expr {$pass ? "FAIL (listed as a miss, but met: remove it from the list)" : "miss, listed"}]
-        set pass [expr {!$pass}]
-        incr ::listed
-    }
-    puts [format "Lane check: %-32s %-14s %-22s %s" $name $value $limit $state]
-    if {!$pass} {
-        incr ::failures
-    }
-}
-
-proc microns {dbu} {
-    return [ord::dbu_to_microns $dbu]
 }
 
 # Outline sized by the rule and symmetric under mirroring
@@ -62,23 +38,13 @@ figure "height in half M6 pitches" [expr {double($height) / ($m6_pitch / 2)}] "o
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
-set cells 0
-set flavours {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]]} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    incr cells
-    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
-        dict incr flavours $flavour
-    }
 }
 figure "utilization" [format "%.1f%%" [expr {100 * $used / $core_area}]] "at most 53%" \
     [expr {$used / $core_area <= $utilization_target}]
-set slvt [expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]
-figure "SLVT share of cells" [format "%.1f%%" [expr {100.0 * $slvt / $cells}]] "at most 25%" \
-    [expr {$slvt <= 0.25 * $cells}]
 
 # SRAMs upright in columns on the west edge, pins facing east
 # A fakeram's pins lie on its west edge as drawn, so MY faces them east.
@@ -127,7 +93,7 @@ foreach inst $srams {
         set cell [$other getBBox]
         if {[$cell xMin] >= [$box xMax] && [$cell xMax] <= [$box xMax] + $gap &&
             [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-            puts "Lane check: [$other getName] ([$master getName]) sits in the keep-out of [$inst getName]"
+            puts "$check_prefix [$other getName] ([$master getName]) sits in the keep-out of [$inst getName]"
             incr intruders
         }
     }
@@ -151,7 +117,7 @@ foreach bterm [$block getBTerms] {
     set north [regexp {^(scan_en|scan_in|scan_out|rst_n)} $name]
     set pins [$bterm getBPins]
     if {[llength $pins] != 1} {
-        puts "Lane check: $name has [llength $pins] pins"
+        puts "$check_prefix $name has [llength $pins] pins"
         incr misplaced
         continue
     }
@@ -169,11 +135,11 @@ foreach bterm [$block getBTerms] {
         set east_reach [expr {max($east_reach, [$die yMax] - $y)}]
     }
     if {!$right} {
-        puts "Lane check: $name is on $layer at ([microns $x], [microns $y])"
+        puts "$check_prefix $name is on $layer at ([microns $x], [microns $y])"
         incr misplaced
     }
     if {!$tracked} {
-        puts "Lane check: $name leaves the track under mirroring"
+        puts "$check_prefix $name leaves the track under mirroring"
         incr off_track
     }
 }
@@ -182,111 +148,24 @@ figure "pins off track in any orientation" $off_track "0" [expr {$off_track == 0
 figure "east pins from corner um" [format "%.1f" [microns $east_reach]] "half the edge" [expr {$east_reach <= $height / 2}]
 figure "north pins from corner um" [format "%.1f" [microns $north_reach]] "half the edge" [expr {$north_reach <= $width / 2}]
 
-# Routing and supply layers up to M6
-set top_layer [$tech findLayer M6]
+# Supply wires up to M6
+set top_routing_layer M6
+set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
 set high_wires 0
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia]} continue
-            if {[[$box getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
                 incr high_wires
             }
         }
     }
 }
-set supply_layers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend supply_layers [[$box getTechLayer] getName]
-        }
-    }
-}
-set supply_layers [lsort -unique $supply_layers]
-figure "flow signal and clock layers" "$signal_layers $clock_layers" "up to M6" \
-    [expr {[string match *M6 $signal_layers] && [string match *M6 $clock_layers]}]
 figure "supply wires above M6" $high_wires "0" [expr {$high_wires == 0}]
-figure "supply pin layers" $supply_layers "M6" [expr {$supply_layers eq "M6"}]
 
-# Scan chains
-# Each chain runs from scan_in to scan_out through SI and QN, and through any buffers or
-# inverters that repair put between them. Every flop must be on exactly one chain.
-proc next_on_chain {net chain} {
-    set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-        set further {}
-        foreach net $nets {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    return end
-                }
-            }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    return $inst
-                }
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend further [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set nets $further
-    }
-    return ""
-}
-set flops 0
-set plain 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {[string match SDF* [$master getName]]} {
-        incr flops
-    } else {
-        incr plain
-    }
-}
-figure "flops without scan" $plain "0" [expr {$plain == 0}]
-set chain_count [llength [get_ports scan_in*]]
-set lengths {}
-set seen {}
-set broken 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set step ""
-    while {$net ne "NULL"} {
-        set step [next_on_chain $net $chain]
-        if {$step eq "" || $step eq "end" || [dict exists $seen [$step getName]]} break
-        dict set seen [$step getName] $chain
-        incr length
-        set net [[$step findITerm QN] getNet]
-    }
-    if {$step ne "end"} {
-        puts "Lane check: chain $chain breaks after $length flops"
-        incr broken
-    }
-    lappend lengths $length
-}
-figure "scan chains" $chain_count "4" [expr {$chain_count == 4}]
-figure "broken chains" $broken "0" [expr {$broken == 0}]
-figure "chain lengths" [join $lengths /] "within one" \
-    [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
-figure "flops on no chain" [expr {$flops - [dict size $seen]}] "0" [expr {$flops == [dict size $seen]}]
-
-if {$failures} {
-    puts "Lane check: $failures targets missed"
-    exit 1
-}
-if {$listed} {
-    puts "Lane check: every target met but $listed listed [expr {$listed == 1 ? "miss" : "misses"}]"
-} else {
-    puts "Lane check: every target met"
-}
+# Limits of the common checks
+set supply_pin_layer M6
+set scan_chain_count 4
+set scan_count_name "scan chains"
+set own_chain_name "chain"

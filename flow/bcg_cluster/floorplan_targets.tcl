@@ -1,21 +1,6 @@
-# Cluster floorplan and scan check
+# Cluster floorplan targets
 
-source flow/load.tcl
-read_db $::env(CHECK_DB)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set failures 0
-
-proc figure {name value limit pass} {
-    puts [format "Cluster check: %-32s %-22s %-24s %s" $name $value $limit [expr {$pass ? "pass" : "FAIL"}]]
-    if {!$pass} {
-        incr ::failures
-    }
-}
-
-proc microns {dbu} {
-    return [ord::dbu_to_microns $dbu]
-}
+set check_prefix "Cluster check:"
 
 # Outline and aspect
 set die [$block getDieArea]
@@ -33,7 +18,7 @@ foreach {name place} $lane_corners {
     lassign $place column row orientation
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne "bcg_lane"} {
-        puts "Cluster check: $name is not a bcg_lane"
+        puts "$check_prefix $name is not a bcg_lane"
         incr wrong
         continue
     }
@@ -41,7 +26,7 @@ foreach {name place} $lane_corners {
     set west [expr {[$box xMin] < [$die xMax] - [$box xMax]}]
     set south [expr {[$box yMin] < [$die yMax] - [$box yMax]}]
     if {[$inst getOrient] ne $orientation || $west != ($column eq "west") || $south != ($row eq "south")} {
-        puts "Cluster check: $name stands [$inst getOrient] at ([microns [$box xMin]], [microns [$box yMin]])"
+        puts "$check_prefix $name stands [$inst getOrient] at ([microns [$box xMin]], [microns [$box yMin]])"
         incr wrong
     }
 }
@@ -97,7 +82,7 @@ foreach inst [$block getInsts] {
     set clock [[$inst findITerm clk] getBBox]
     set facing [expr {$west ? [$clock xMax] == [$box xMax] : [$clock xMin] == [$box xMin]}]
     if {$west != ($column eq "west") || $south != ($row eq "south") || [$inst getOrient] ne $orientation || !$facing} {
-        puts "Cluster check: [$inst getName] stands [$inst getOrient] at ([microns [$box xMin]], [microns [$box yMin]])"
+        puts "$check_prefix [$inst getName] stands [$inst getOrient] at ([microns [$box xMin]], [microns [$box yMin]])"
         incr wrong
     }
 }
@@ -122,7 +107,7 @@ foreach name $order {
     set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {[$box yMin] != [$die yMin] || $x <= $previous || $x < [$west_lane xMax] || $x > [$east_lane xMin]} {
-        puts "Cluster check: $name is out of the south row at ([microns $x], [microns [$box yMin]])"
+        puts "$check_prefix $name is out of the south row at ([microns $x], [microns [$box yMin]])"
         incr misplaced
     }
     set previous $x
@@ -136,74 +121,14 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^(tc_|rst_n|scan_)} [$bterm getName]]} continue
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     if {[$box xMin] != [$die xMin] || [$box yMin] < [$west_lane yMax] || [$box yMax] > [$north_lane yMin]} {
-        puts "Cluster check: [$bterm getName] is off the west edge of the channel"
+        puts "$check_prefix [$bterm getName] is off the west edge of the channel"
         incr misplaced
     }
 }
 figure "sideband and scan pins off side" $misplaced "0" [expr {$misplaced == 0}]
 
-# Layers
-# Signals route up to M7, and the supply pins are the M9 straps of the mesh.
-set supply_layers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend supply_layers [[$box getTechLayer] getName]
-        }
-    }
-}
-set supply_layers [lsort -unique $supply_layers]
-figure "flow signal and clock layers" "$signal_layers $clock_layers" "up to M7" \
-    [expr {[string match *M7 $signal_layers] && [string match *M7 $clock_layers]}]
-figure "supply pin layers" $supply_layers "M9" [expr {$supply_layers eq "M9"}]
-
-# Vt mix of the cluster's own cells
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-    }
-}
-figure "SLVT share of cells" [format "%.1f%%" [expr {100.0 * $slvt / $cells}]] "at most 25%" \
-    [expr {$slvt <= 0.25 * $cells}]
-
-# Scan chains
-# Chains 0 to 15 run through the lanes, four each, and chains 16 to 19 through the cluster's
-# own flops, from scan_in to scan_out through SI and QN and any repair buffers between them.
-proc next_on_chain {net chain} {
-    set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-        set further {}
-        foreach net $nets {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    return end
-                }
-            }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    return $inst
-                }
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend further [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set nets $further
-    }
-    return ""
-}
+# Lane chains joined to the cluster's scan ports
+# Chains 0 to 15 run through the lanes, four each, and the cluster's own chains follow them.
 
 # List the loads of a net, seen through any repair buffers, as instance/pin and port names
 proc loads {net} {
@@ -242,52 +167,16 @@ for {set chain 0} {$chain < $scan_first_chain} {incr chain} {
     set output [[[$block findInst $lane] findITerm "scan_out\[$lane_chain\]"] getNet]
     if {$input eq "NULL" || $output eq "NULL" ||
         "$lane/scan_in\[$lane_chain\]" ni [loads $input] || "scan_out\[$chain\]" ni [loads $output]} {
-        puts "Cluster check: chain $chain does not run through $lane chain $lane_chain"
+        puts "$check_prefix chain $chain does not run through $lane chain $lane_chain"
         incr unjoined
     }
 }
 figure "lane chains not joined" $unjoined "0" [expr {$unjoined == 0}]
-set flops 0
-set plain 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {[string match SDF* [$master getName]]} {
-        incr flops
-    } else {
-        incr plain
-    }
-}
-figure "flops without scan" $plain "0" [expr {$plain == 0}]
-set chain_count [llength [get_ports scan_in*]]
-set lengths {}
-set seen {}
-set broken 0
-for {set chain $scan_first_chain} {$chain < $chain_count} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    set step ""
-    while {$net ne "NULL"} {
-        set step [next_on_chain $net $chain]
-        if {$step eq "" || $step eq "end" || [dict exists $seen [$step getName]]} break
-        dict set seen [$step getName] $chain
-        incr length
-        set net [[$step findITerm QN] getNet]
-    }
-    if {$step ne "end"} {
-        puts "Cluster check: chain $chain breaks after $length flops"
-        incr broken
-    }
-    lappend lengths $length
-}
-figure "scan ports" $chain_count "20" [expr {$chain_count == 20}]
-figure "broken cluster chains" $broken "0" [expr {$broken == 0}]
-figure "cluster chain lengths" [join $lengths /] "within one" \
-    [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
-figure "flops on no chain" [expr {$flops - [dict size $seen]}] "0" [expr {$flops == [dict size $seen]}]
 
-if {$failures} {
-    puts "Cluster check: $failures targets missed"
-    exit 1
-}
-puts "Cluster check: every target met"
+# Limits of the common checks
+# Signals route up to M7, and the supply pins are the M9 straps of the mesh.
+set top_routing_layer M7
+set supply_pin_layer M9
+set scan_chain_count 20
+set scan_count_name "scan ports"
+set own_chain_name "cluster chain"
