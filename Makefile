@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane scan-final targets flat-timing handoff images signoff
+	xcheck scan-lane scan-final targets flat-timing handoff views-check images signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -153,6 +153,30 @@ targets: $(lane_dir)/final.odb $(cluster_dir)/final.odb
 	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/check_floorplan.tcl
 	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/check_floorplan.tcl
 
+# Cluster's hand-off views against its own timing
+# Each corner's own session finds the register that the port budgets count from, and the view
+# session of that corner reads its clock arrival. The own results are named as targets, or make
+# would delete them as intermediates before the summary reads them.
+views_check_dir := build/views_check
+
+views-check:
+	rm -rf $(views_check_dir)
+	$(MAKE) -j2 $(foreach corner,SS FF,$(views_check_dir)/own_$(corner).txt $(views_check_dir)/view_$(corner).txt)
+	tclsh flow/views_summary.tcl $(views_check_dir)
+
+$(views_check_dir)/own_%.txt:
+	@mkdir -p $(views_check_dir)
+	@echo "views-check: own $*"
+	@SIDE=own CORNER=$* WORK_DIR=$(views_check_dir) openroad -no_init -threads 2 -exit flow/check_views.tcl \
+	    > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@mv $@.log $@
+
+$(views_check_dir)/view_%.txt: $(views_check_dir)/own_%.txt
+	@echo "views-check: view $*"
+	@SIDE=view CORNER=$* WORK_DIR=$(views_check_dir) sta -no_init -exit flow/check_views.tcl \
+	    > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@mv $@.log $@
+
 # Floorplan pictures of the finished lane and cluster
 # The cluster's stream holds the lane's layout, and the shapes come from both databases.
 image_dir ?= runs/images
@@ -201,7 +225,8 @@ handoff:
 	cd $(handoff_dir) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(grep -c . $(handoff_dir)/SHA256SUMS) files in $(handoff_dir)"
 
-# Every level to GDS, then sign-off, the own checks, the hand-off set and the pictures
+# Every level to GDS, then sign-off, the own checks, the hand-off set, its views check and the
+# pictures
 # A release runs the sign-off with signoff_flags=--release, under which an open item fails.
 # The cluster is placed on the routed lane's views. The lane's sign-off run goes on beside the
 # cluster's build, and the cluster's run starts once it has ended, since the cluster's run reads
@@ -224,5 +249,6 @@ signoff:
 	    signoff run signoff/bcg_cluster.toml -j 8 $(signoff_flags) || failed=1; \
 	$(MAKE) xcheck scan-final targets flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
 	$(MAKE) handoff || failed=1; \
+	$(MAKE) views-check || failed=1; \
 	$(MAKE) images image_dir=build/images || failed=1; \
 	exit $$failed
