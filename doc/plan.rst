@@ -157,6 +157,32 @@ Each lane has one SpMV multiply-add unit and ``VECTOR_PIPES`` vector pipes, each
 
 ``VECTOR_PIPES`` is 2. With one pipe, S, R and P take 1,032, 1,062 and 1,544 cycles, and one iteration needs about 11,950 cycles in the lane alone, which misses both the 10,500-cycle limit and the 12,000 cycles allowed for one pipe. Two pipes cost about 10,000 cells a lane more.
 
+The first size estimate (25,000 cells a lane, 18,000 of the cluster's own logic and 118,000 placed in all) did not count the FP32 fused multiply-add units at their real size. Each synthesizes to about 6,600 cells, and a lane with two vector pipes holds three of them. The planned size is therefore twice the first estimate, as the specification's limits state, and the routed design lies within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Planned
+     - Synthesized
+     - Routed
+   * - ``bcg_lane``
+     - 25,000
+     - 50,000
+     - 43,289
+     - 49,505
+   * - ``bcg_cluster``, own logic
+     - 18,000
+     - 36,000
+     - 28,323
+     - 34,469
+   * - cluster in all
+     - 118,000
+     - 236,000
+     - 201,479
+     - 232,489
+
 Gather path
 -----------
 
