@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane scan-final targets flat-timing handoff views-check images signoff
+	xcheck scan-lane scan-final targets flat-timing handoff views-check images hold-buffers signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -152,6 +152,11 @@ scan-final: $(lane_dir)/final.v $(cluster_dir)/final.v
 targets: $(lane_dir)/final.odb $(cluster_dir)/final.odb
 	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/check_floorplan.tcl
 	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/check_floorplan.tcl
+
+# Hold buffers of both finished layouts by driver and register pin
+hold-buffers:
+	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/hold_buffers.tcl | grep "^Hold buffers"
+	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/hold_buffers.tcl | grep "^Hold buffers"
 
 # Cluster's hand-off views against its own timing
 # Each corner's own session finds the register that the port budgets count from, and the view
