@@ -24,12 +24,29 @@ Hand-off set
      - the netlist, without fill and tap cells
    * - ``NAME.spef``
      - the extracted wires of the level; in the cluster's, each lane is a cell
-   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - the constraints of each mode as sign-off reads them on the finished layout, with every port budget counted from a named register clock pin
+   * - ``NAME_SS.func.sdc`` and the same for TT, FF and ``shift``
+     - the constraints of each mode and corner as sign-off reads them on the finished layout, with every port budget counted from a named register clock pin
    * - ``flat_timing.txt``
      - the summary of ``make flat-timing`` (see *Flat timing* in the run records)
 
-The constraints in ``constraints/`` are the sources. They place the port budgets with a procedure of the sign-off command, which finds the register clock pin nearest the mean clock arrival of the built tree. The hand-off copies are written by ``flow/handoff_sdc.tcl`` at the slow corner and name that pin, so they can be read without the sign-off command.
+The constraints in ``constraints/`` are the sources. They place the port budgets with a procedure of the sign-off command, which finds the register clock pin nearest the mean clock arrival of the built tree. The hand-off copies are written by ``flow/handoff_sdc.tcl`` in a session of one corner each and name that pin, so they can be read without the sign-off command. Use the copy of the corner and mode that you time. The pin differs at every corner, as below for the functional mode, and the copy of another corner counts the budgets from a register that is not the one nearest that corner's mean arrival. The shift copies name other pins again, because the shift mode holds the clock gates' test enables, which changes the registers that the procedure averages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``bcg_cluster``, functional mode
+     - ``bcg_lane``, functional mode
+   * - SS
+     - ``u_noc_tx/g_lane[1].entry_3[22]/CLK``
+     - ``u_memory/read_b_source[3]/CLK``
+   * - TT
+     - ``u_noc_rx/skid_data_0[68]/CLK``
+     - ``u_control/omega[16]/CLK``
+   * - FF
+     - ``u_noc_tx/g_lane[1].entry_3[54]/CLK``
+     - ``u_spmv/partial[3].sum[17]/CLK``
 
 Outline and pins
 ----------------
@@ -41,7 +58,7 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 343.926 x 336.150 um (115,610 um²), origin at the lower left corner
+     - 343.926 x 336.150 um (115,611 um²), origin at the lower left corner
    * - NoC streams and ``clk``
      - M5, on the south edge, in the router's bit order
    * - Sideband, ``rst_n`` and scan
@@ -75,9 +92,84 @@ The cluster has one clock, ``core_clk`` on ``clk``, at 1.111 ns in the functiona
      - 186.2 ps
      - 152.3 ps
 
-The figures are the view sessions' own (``build/*/views/*.latency``, from ``make cluster-backend`` and ``make lane-backend`` on the signed-off layouts). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. The timing views contain the same relationship as setup and hold arcs referred to the pin. For example, at SS ``s_axis_tdata[0]`` may arrive up to 224 ps after the edge at the pin and must be held for 258 ps after it, and at FF it must be held for 159 ps after it.
+The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 52 ps earlier at SS (401.6 and 349.1 ps) and 30 ps earlier at FF (239.3 and 209.3 ps), as ``make views-check`` reports.
+
+The timing views contain the same relationship as setup and hold arcs referred to the pin, but without the derates (see *Timing views* below).
 
 Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (12.4 ps at the worst, *Cluster routing and sign-off run*, fifth run).
+
+Timing views
+------------
+
+The Liberty views are written by OpenROAD's ``write_timing_model`` from the finished level on its extracted wires, one corner a session. Use them to place the cluster and plan the chip's clock and NoC wiring, and sign off the chip with the cluster's netlist and extracted wires (and the lane's, once for each of ``u_lane0`` to ``u_lane3``), as ``make flat-timing`` does. Note that the views differ from the cluster's own timing in three ways.
+
+- The writer times the cluster without its 5% derates, so the setup and hold arcs are underated. The delay arcs take your derates, but a derate does not change a check arc.
+- The view session keeps the specification's 3 fF output load, and the output tables already contain it at their smallest index, so a load that you add is counted on top of it.
+- Each output holds one clock-to-output delay a transition, so hold at the outputs misses the cluster's spread between early and late clock arrival.
+
+``make views-check`` times the cluster both ways at SS and FF against the same port budgets, counted from the same reference register, and compares the worst slack of each port group. A positive difference means that the view promises more slack than the cluster has. The table is from the release run (*Release 1.0 run*), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup, own
+     - Setup, view
+     - Hold, own
+     - Hold, view
+   * - NoC inputs
+     - SS
+     - 15.6
+     - 46.0 (+30.4)
+     - 33.2
+     - 57.0 (+23.8)
+   * - NoC inputs
+     - FF
+     - 152.3
+     - 171.0 (+18.7)
+     - 11.1
+     - 25.3 (+14.2)
+   * - NoC outputs
+     - SS
+     - 171.6
+     - 161.4 (−10.2)
+     - 78.1
+     - 106.9 (+28.8)
+   * - NoC outputs
+     - FF
+     - 252.3
+     - 248.6 (−3.6)
+     - 39.1
+     - 53.7 (+14.6)
+   * - Sideband and ``rst_n``
+     - SS
+     - 260.6
+     - 259.3 (−1.3)
+     - 14.1
+     - 38.4 (+24.3)
+   * - Sideband and ``rst_n``
+     - FF
+     - 366.9
+     - 366.1 (−0.7)
+     - 6.7
+     - 21.3 (+14.7)
+   * - Scan
+     - SS
+     - −105.9
+     - −64.7 (+41.2)
+     - −15.6
+     - 7.5 (+23.1)
+   * - Scan
+     - FF
+     - 237.5
+     - 263.4 (+25.8)
+     - −4.3
+     - 9.8 (+14.2)
+
+The views are written with ``scan_en`` free, so the scan rows include the paths from ``scan_en`` to the clock gates, which the functional mode does not time (see *Scan*). If you time the cluster from its views, keep 45 ps of setup and 30 ps of hold margin at its ports at SS, and 30 ps and 15 ps at FF.
+
+The ``min_clock_tree_path`` arcs of the cluster's views give the earliest register clock arrival (331.2 ps rise at SS). The ``max_clock_tree_path`` arcs are wrong. The writer finds the latest sink after adding a lane's own tree, but writes that lane's pin arrival without it (152.7 ps rise at SS, against 420.9 ps for the latest register inside ``u_lane0``). Use the mean arrivals in the table above instead. The lane's own views have no lanes inside them, and their clock tree arcs are the earliest and latest of its registers.
 
 Port budgets
 ------------
@@ -111,7 +203,7 @@ Scan
 
 The cluster has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``: 16 from the lanes (1,398 or 1,399 flops each) and 4 of its own (1,298 or 1,299), 27,567 flops in all. ``scan_en`` high selects shift, and the shift mode is timed at 100 MHz. The ASAP7 scan flop has only an inverted output, so data inverts at every stage of a chain. Clock gates open while ``scan_en`` is high.
 
-Functional sign-off holds ``scan_en`` low and shift sign-off holds it high, so the paths from ``scan_en`` to the clock gates' test enables are not timed at speed. In the flow's own report, with ``scan_en`` free, they miss setup by up to 144 ps at SS. A capture scheme that switches ``scan_en`` at speed needs them closed first.
+Functional sign-off holds ``scan_en`` low and shift sign-off holds it high, so the paths from ``scan_en`` to the clock gates' test enables are not timed at speed. In the flow's own report, with ``scan_en`` free, they miss setup by up to 144 ps at SS. A capture scheme that switches ``scan_en`` at speed needs them closed first. With ``scan_en`` free, its hold path into the scan enable of the reset register ``reset_west_n`` also reads −15.6 ps at SS and −4.3 ps at FF (``make views-check``), so ``scan_en`` must not change until 16 ps after the cluster's mean register arrival.
 
 Power
 -----
@@ -143,3 +235,5 @@ Known limits
 
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
 - The lane's outline is 1.3% under the floorplan's sizing rule, and the routed lane uses 52.3% of its core against the 53% target.
+- Each lane takes its 64-bit slice of the crossbar's ``lane_data`` bus twice, as ``nz_data`` and as ``ld_data``, and never reads ``nz_data[61:43]``. About 64 pins a lane, and the port registers behind them, carry nothing that the other port does not.
+- The cluster holds 3,927 hold buffers, 11.4% of its own 34,469 cells, and each lane 4,840 (9.8%). In the cluster, 2,746 sit on scan links between neighbouring registers and 1,102 between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival (``make hold-buffers``). The timing views contain them as they are.

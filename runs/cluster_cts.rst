@@ -31,7 +31,7 @@ The lane clock pins now come off the builder's trees. After the tree is built, o
    [INFO RSZ-0032] Inserted 4130 hold buffers.
    Timing after cts at SS: setup WNS -51.6 ps TNS -191.6 ps, hold WNS 5.1 ps TNS 0.0 ps
 
-Hold closed with 4,130 buffers, most of them on the SRAM inputs (50 ps of hold at every corner) and between the lanes' outputs and the gather banks. Four setup paths stayed short, all from ``m_axis_tready`` to the enables of the output stage's clock gates:
+Hold closed with 4,130 buffers, most of them on the SRAM inputs (50 ps of hold at every corner) and between the lanes' outputs and the gather banks. (A census of the released layout, in *Release 1.0 run*, does not bear this attribution out: of its 3,927 hold buffers, 2,746 sit on scan links and 1,102 between the NoC inputs and their registers.) Four setup paths stayed short, all from ``m_axis_tready`` to the enables of the output stage's clock gates:
 
 .. code-block:: text
 

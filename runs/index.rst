@@ -226,6 +226,16 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean
      - same netlists and views as the signed-off layouts
      - *Cluster routing and sign-off run*
+   * - both levels, release 1.0 run with ``--release``
+     - bcg_lane, bcg_cluster
+     - GDS, views, sign-off runs: PASS, PASS
+     - +32.4 ps, +6.1 ps
+     - 0
+     - +3.4 ps, +3.2 ps
+     - 0
+     - 0 router markers, DRC sample and a second draw clean
+     - same netlists and views as the signed-off layouts
+     - *Release 1.0 run*
    * - cluster, feed trials at 110 and 36 bumps a rail
      - bcg_cluster
      - power and drop only
@@ -237,4 +247,4 @@ Every run that decided something has a record in this folder, named in the last 
      - drop 2.27% and 3.30% on VDD, against 2%
      - *Hand-off views and power-feed trials*
 
-Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing* and *Hand-off views and power-feed trials*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing* and *Hand-off views and power-feed trials*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

@@ -11,7 +11,7 @@ The lane's tree was built from the placed database with the SRAM clock pins take
    Timing after cts at SS: setup WNS 7.5 ps TNS 0.0 ps, hold WNS 14.0 ps TNS 0.0 ps
    Timing after cts at FF: setup WNS 260.4 ps TNS 0.0 ps, hold WNS 7.7 ps TNS 0.0 ps
 
-The 3,337 hold buffers sit mostly on the SRAM inputs, which need about 50 ps of hold at every corner, and on the short scan links between neighbouring flops, which the flow repairs because it leaves ``scan_en`` free. Utilization rose from 49.4% to 51%.
+The 3,337 hold buffers sit mostly on the SRAM inputs, which need about 50 ps of hold at every corner, and on the short scan links between neighbouring flops, which the flow repairs because it leaves ``scan_en`` free. (The census of the released lane, in *Release 1.0 run*, finds 4,047 of its 4,840 hold buffers on scan links and none of its large groups at the SRAMs.) Utilization rose from 49.4% to 51%.
 
 Global routing with timing repair:
 
