@@ -30,6 +30,8 @@ The own checks that followed all passed: ``make xcheck`` (``xcheck_tb: PASS``), 
 
 Detailed routing took 2,608 s on the lane and 2,033 s on the cluster, and the cluster's routed hold repair chose the same 27 cells in 54 s.
 
+After the run the release clone was brought to commit 603ac14, which adds this record, the documents and the hold buffer census. ``make lane-place lane-backend`` and ``make cluster-place cluster-backend`` with the routed lane then found the inputs of every stage unchanged and rebuilt nothing.
+
 Compared with the signed-off layouts
 ------------------------------------
 
