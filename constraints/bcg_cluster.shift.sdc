@@ -6,10 +6,6 @@ create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Shift
-# Scan enable is high for the whole of a shift, so only the chains are timed here.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -39,8 +35,11 @@ set_output_delay {*}$outside -min 0 $sideband_outputs
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan chains, with the functional mode's share of the period outside
-set scan_inputs [get_ports {scan_in[*]}]
+# Scan chains and enable, with the functional mode's share of the period outside
+# The scan enable is left free, so that its paths into every scan enable and clock gate test
+# enable are timed at the shift period. It switches only between a shift and a capture,
+# with a whole shift period to settle.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max [expr {0.30 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -6,9 +6,6 @@ create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Hold the scan enable high, so that every scan flop takes SI and the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -26,7 +23,9 @@ if {![info exists no_input_drive]} {
 set_load 3 [all_outputs]
 
 # Lane ports
-# The cluster gets 60% of the shift period on each side, as in the functional mode.
+# The cluster gets 60% of the shift period on each side, as in the functional mode. The scan
+# enable is one of these inputs and left free, so that its paths into every scan enable and
+# clock gate test enable are timed at the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [all_inputs -no_clocks]
