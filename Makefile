@@ -158,27 +158,38 @@ hold-buffers:
 	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/hold_buffers.tcl | grep "^Hold buffers"
 	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/hold_buffers.tcl | grep "^Hold buffers"
 
-# Cluster's hand-off views against its own timing
-# Each corner's own session finds the register that the port budgets count from, and the view
-# session of that corner reads its clock arrival. The own results are named as targets, or make
-# would delete them as intermediates before the summary reads them.
-views_check_dir := build/views_check
+# Hand-off views against each level's own timing
+# Every level, mode and corner is timed in a session of its own on the finished layout, the
+# cluster through the lane's views, and then in a second session from the level's view. The
+# own session finds the register that the port budgets count from, and the view session reads
+# its clock arrival. The results are named as targets, or make would delete the own ones as
+# intermediates before the summary reads them. Other views can be checked by naming their
+# folders, for example views_check_lane=OTHER/bcg_lane/views views_check_dir=build/views_check_other.
+views_check_dir ?= build/views_check
+views_check_lane ?= build/bcg_lane/views
+views_check_cluster ?= build/bcg_cluster/views
+views_check_sessions := $(foreach level,bcg_lane bcg_cluster,$(foreach mode,func shift,\
+	$(foreach corner,SS TT FF,$(level).$(mode).$(corner))))
+views_check_env = LEVEL=$(word 1,$(subst ., ,$*)) MODE=$(word 2,$(subst ., ,$*)) CORNER=$(word 3,$(subst ., ,$*)) \
+	WORK_DIR=$(views_check_dir) LANE_VIEWS=$(views_check_lane) \
+	VIEWS=$(if $(filter bcg_lane.%,$*),$(views_check_lane),$(views_check_cluster))
 
 views-check:
 	rm -rf $(views_check_dir)
-	$(MAKE) -j2 $(foreach corner,SS FF,$(views_check_dir)/own_$(corner).txt $(views_check_dir)/view_$(corner).txt)
+	/usr/bin/time -f 'views-check: sessions %e s' $(MAKE) -j4 \
+	    $(foreach session,$(views_check_sessions),$(views_check_dir)/$(session).own.txt $(views_check_dir)/$(session).view.txt)
 	tclsh flow/views_summary.tcl $(views_check_dir)
 
-$(views_check_dir)/own_%.txt:
+$(views_check_dir)/%.own.txt:
 	@mkdir -p $(views_check_dir)
 	@echo "views-check: own $*"
-	@SIDE=own CORNER=$* WORK_DIR=$(views_check_dir) openroad -no_init -threads 2 -exit flow/check_views.tcl \
+	@$(views_check_env) SIDE=own openroad -no_init -threads 2 -exit flow/check_views.tcl \
 	    > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	@mv $@.log $@
 
-$(views_check_dir)/view_%.txt: $(views_check_dir)/own_%.txt
+$(views_check_dir)/%.view.txt: $(views_check_dir)/%.own.txt
 	@echo "views-check: view $*"
-	@SIDE=view CORNER=$* WORK_DIR=$(views_check_dir) sta -no_init -exit flow/check_views.tcl \
+	@$(views_check_env) SIDE=view sta -no_init -threads 2 -exit flow/check_views.tcl \
 	    > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	@mv $@.log $@
 
