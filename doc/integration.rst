@@ -107,7 +107,7 @@ The Liberty views are written by OpenROAD's ``write_timing_model`` from the fini
 - The view session keeps the specification's 3 fF output load, and the output tables already contain it at their smallest index, so a load that you add is counted on top of it.
 - Each output holds one clock-to-output delay a transition, so hold at the outputs misses the cluster's spread between early and late clock arrival.
 
-``make views-check`` times the cluster both ways at SS and FF against the same port budgets, counted from the same reference register, and compares the worst slack of each port group. A positive difference means that the view promises more slack than the cluster has. The table is from the release run (*Release 1.0 run*), in ps:
+In the release run, ``make views-check`` timed the cluster both ways at SS and FF against the same port budgets, counted from the same reference register, and compared the worst slack of each port group. A positive difference means that the view promises more slack than the cluster has. The table is from that run (*Release 1.0 run*), in ps. The check now covers both levels, both modes and TT, port by port, and fails on these views (*Hand-off views against both levels*).
 
 .. list-table::
    :header-rows: 1

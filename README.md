@@ -60,7 +60,7 @@ Closed: both levels are signed off with an empty `signoff/pending` in the releas
 
 None of these is fixed in release 1.0.
 
-- The cluster's timing views promise up to 41.2 ps more slack at SS than the cluster has (`make views-check`, seven listed misses). The view writer sets the 5% derates aside, the view session counts the 3 fF output load twice, and a single view holds one clock-to-output delay a transition. The views' `max_clock_tree_path` values are also wrong. The *Culcairn-BCG integration notes* give the margins to keep and say how to sign off the chip from the netlist and extracted wires.
+- The cluster's timing views promise up to 41.2 ps more slack at SS than the cluster has (`make views-check` of the release, seven listed misses; the check now fails on these views). The view writer sets the 5% derates aside, the view session counts the 3 fF output load twice, and a single view holds one clock-to-output delay a transition. The views' `max_clock_tree_path` values are also wrong. The *Culcairn-BCG integration notes* give the margins to keep and say how to sign off the chip from the netlist and extracted wires.
 - On a second draw (`--seed 2`) on the release layouts, the benches catch 23 of 30 mutants in each configuration, against the 85% bar, and pass the control draw. Most survivors sit in FP32 rounding and cancellation logic, which the project's FP32 unit bench (`tests/fp`) catches but which is not a sign-off bench, and the rest in reset values and rare comparisons (*Release 1.0 run*).
 - Each lane takes the same 64-bit slice of the crossbar's bus twice, as `nz_data` and as `ld_data`, and never reads `nz_data[61:43]`. About 64 pins a lane, and their port registers, carry nothing that the other port does not.
 - The cluster holds 3,927 hold buffers, 11.4% of its own cells: 2,746 on scan links between neighbouring registers and 1,102 between the NoC inputs and their registers (`make hold-buffers`). An earlier record placed most of them on the SRAM inputs, which the census does not bear out.
@@ -88,7 +88,7 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | `make lane-check`, `make targets` | floorplan and scan targets of the placed lane, or of both finished layouts |
 | `make xcheck`, `make scan-final` | four-state reset simulation; scan shift through both routed netlists |
 | `make flat-timing` | both levels timed flat, and each level alone |
-| `make handoff`, `make views-check` | the hand-off set in `build/handoff`; the cluster's views against its own timing |
+| `make handoff`, `make views-check` | the hand-off set in `build/handoff`; both levels' views against their own timing, port by port |
 | `make images`, `make hold-buffers` | the layout pictures; the hold buffer census |
 
 Build the lane before the cluster, which reads the lane's views and GDS. The cluster's placement takes the lane's views from `cluster_lane_db`, by default the placed lane; `make signoff` passes the routed lane.
