@@ -440,10 +440,50 @@ def packet_errors():
     return case
 
 
+def fp_edges():
+    # Stop after one iteration with omega taken as zero, so x keeps x0 + alpha * ph
+    system = systems.fp_edges()
+    case = Case("fp_edges", system)
+    case.solve(False, 4, 0)
+    case.run()
+    expect(case, 0, cluster.OMEGA_BREAKDOWN, 1, 3)
+    trace = case.model.solves[0]["trace"][0]
+    if trace["alpha"] != system.alpha:
+        raise SystemExit("fp_edges: alpha moved when the probes' x0 were chosen")
+    print(f"fp_edges: alpha {system.alpha:08x}, {system.amplified} row sums amplified in x")
+    return case
+
+
+def divide_overflow():
+    # One solve for each d of the overflow rows, d and b loaded again each time
+    system = systems.divide_overflow()
+    case = Case("divide_overflow", system)
+    case.config(True, 1, 0)
+    for value in system.d_values:
+        case.load(cluster.VECTOR_B, system.b)
+        case.load(cluster.VECTOR_D, systems.overflow_d(system, value))
+        case.start()
+        case.stream()
+    case.run()
+
+    # Stop on an alpha whose quotient misses the exponents 257 and 255 or the top binade
+    for index, exponent in enumerate((257, 255)):
+        expect(case, index, cluster.ALPHA_BREAKDOWN, 0, 1)
+        record = case.model.solves[index]
+        rho, rv = record["trace"][0]["rr"], record["trace"][0]["rv"]
+        biased = ((rho >> 23) & 0xFF) - ((rv >> 23) & 0xFF) + 127
+        if record["alpha"] != fp32.POSITIVE_INFINITY or biased != exponent:
+            raise SystemExit(f"divide_overflow: solve {index} has alpha {record['alpha']:08x} from exponent {biased}")
+    expect(case, 2, cluster.CONVERGED, 1, 2)
+    if case.model.solves[2]["alpha"] != systems.power_of_two(127):
+        raise SystemExit("divide_overflow: the third alpha is not 2**127")
+    return case
+
+
 def main():
     builders = [workload, conflicts, alpha_breakdown, half_step, limits, rho_cases, omega_breakdown, nan_omega,
                 iteration_limit, converge_first, converge_at_start, two_solves, packet_errors, special_values,
-                infinite_entries]
+                infinite_entries, fp_edges, divide_overflow]
     began = time.time()
     for builder in builders:
         started = time.time()

@@ -841,3 +841,307 @@ def infinite_entries(seed=14):
                 rows[row] = [(diagonal, row)]
                 d[row] = inverse(diagonal)
     return System("infinite_entries", rows, b, x0, d)
+
+
+# FP32 datapath edges
+
+EDGE_SUM_LEVELS = (1, 2, 3)
+CARRY_KINDS = ("tie_add", "over_add", "tie_sub", "over_sub", "gap25")
+BOOTH_FRACTIONS = (0x088888, 0x222222)
+EDGE_SUBNORMAL = 0x00000001
+EDGE_NEGATIVE_SUBNORMAL = 0x80000001
+
+
+def sum_row(first, second, level, column):
+    """Return entries whose row sum adds first (operand a) and second (operand c) at one tree level.
+
+    The two values go to partial sums 0 and 2**(level - 1), with -0 entries between them, so level 1
+    adds them in the pair adder, level 2 in the quad adder and level 3 in the row adder.
+    """
+    fillers = [(NEGATIVE_ZERO, column)] * (2 ** (level - 1) - 1)
+    return [(first, column)] + fillers + [(second, column)]
+
+
+def carry_operands(kind, bit, power, sign):
+    """Return (large, small) addends whose sum rounds at the top of the significand.
+
+    The all-ones significand has its lowest bit at 2**power. tie_add and over_add round all ones up
+    at a tie and above it, with a carry out of the significand; bit_add rounds up ones with one bit
+    clear, which carries nothing. tie_sub, over_sub and gap25 subtract 2**-25, 2**-26 and 1.5 times
+    2**-25 of a power of two, which rounds back up to it twice and down to all ones once, so the
+    sticky bit at an exponent difference of 25 decides; bit_sub subtracts down to ones with one bit
+    clear plus three quarters, which rounds up without a carry.
+    """
+    ones = (1 << 24) - 1
+    other = 1 - sign
+    top = pack(sign, 1, power + 24)
+    if kind == "tie_add":
+        large, small, rounded = pack(sign, ones, power), pack(sign, 1, power - 1), top
+    elif kind == "over_add":
+        large, small, rounded = pack(sign, ones, power), pack(sign, 3, power - 2), top
+    elif kind == "bit_add":
+        cleared = ones ^ (1 << bit)
+        large, small, rounded = pack(sign, cleared, power), pack(sign, 3, power - 2), pack(sign, cleared + 1, power)
+    elif kind == "tie_sub":
+        large, small, rounded = top, pack(other, 1, power - 1), top
+    elif kind == "over_sub":
+        large, small, rounded = top, pack(other, 1, power - 2), top
+    elif kind == "gap25":
+        large, small, rounded = top, pack(other, 3, power - 2), pack(sign, ones, power)
+    elif kind == "bit_sub":
+        large, small = top, pack(other, (1 << (bit + 2)) + 1, power - 2)
+        rounded = pack(sign, (ones ^ (1 << bit)) + 1, power)
+    else:
+        raise ValueError(f"unknown carry kind {kind}")
+    if fp32.add(large, small) != rounded or fp32.add(small, large) != rounded:
+        raise ValueError(f"{kind} at bit {bit} does not round as planned")
+    return large, small
+
+
+def biased_exponent(value):
+    return (value >> 23) & 0xFF
+
+
+def tie_operands(top, factors, sign, rng):
+    """Return (addend, value, factor index) so that fma(value, factor, addend) is a tie that stays even.
+
+    The exact sum has its leading one at bit top of the multiply-add's window (counted from the
+    product's lowest bit, as window_top does), the bit below the 24 kept bits set, everything
+    under it clear and the lowest kept bit clear, so that the sum rounds down and any sticky bit
+    taken from the round bit or above it would round it up. factors are the values that the
+    columns carry, the first being 1.0. The addend is -0 where the product alone is the tie.
+    """
+    for _ in range(2000):
+        kept = (rng.getrandbits(23) | (1 << 23)) & ~1
+        target = (2 * kept + 1) << (top - 24)
+        negative_sum = rng.randrange(2)
+        signed_target = -target if negative_sum else target
+        unit = rng.randint(-40, 30) - top
+        if top >= 48:
+            # Take factor 1.0 and a value with top - 24 trailing zeros in the product
+            index = 0
+            shift = top - 47
+            if shift > 23:
+                return None
+            odd = rng.randrange(1 << (23 - shift), 1 << (24 - shift)) | 1
+            significand = odd << shift
+            factor_significand = 1 << 23
+        else:
+            # Take an odd factor and the value that matches the target's low 24 bits
+            index = rng.randrange(1, len(factors))
+            factor_significand = split(factors[index])[1]
+            inverse_factor = pow(factor_significand, -1, 1 << 24)
+            significand = ((signed_target % (1 << 24)) * inverse_factor) % (1 << 24)
+            if significand < (1 << 23):
+                continue
+        product = significand * factor_significand
+        addend = signed_target - product
+        factor_power = split(factors[index])[2]
+        try:
+            value = pack(sign, significand, unit - factor_power)
+            addend_value = pack(sign ^ (1 if addend < 0 else 0), abs(addend), unit) if addend else NEGATIVE_ZERO
+            expected = pack(sign ^ negative_sum, kept, unit + top - 23)
+        except ValueError:
+            continue
+        factor = factors[index]
+        if fp32.fma(value, factor, addend_value) != expected:
+            continue
+        if addend and window_top(value, factor, addend_value) != top:
+            continue
+
+        # Keep the addend from dominating, where the unit places it above the window
+        if addend and (biased_exponent(value) + biased_exponent(factor) - biased_exponent(addend_value) - 100 < 0):
+            continue
+        return addend_value, value, index
+    return None
+
+
+def fp_edges(seed=16):
+    """Return a system whose probe rows drive the FP32 datapath edges, every lane alike.
+
+    The layout follows special_values: body rows at the start of each lane carry x0 = 1, -1 and
+    odd factors, probe rows read only those columns, and lane 1's coupling row overflows (t,t) on
+    the first iteration so that omega is taken as zero and x keeps x0 + alpha * ph. Each summing
+    probe has b = -0, so r = -v, and its x0 cancels the high part of alpha * ph, so every bit of its
+    row sum from x0 shows in the solution.
+
+    - carry: sums that round an all-ones significand up out of its top, with the tie, above it and
+      from a power of two less 2**-25 or 2**-26, at every adder level and in both operand orders,
+      and sums of ones with one bit clear that round up without carrying, for every bit.
+    - gap25: a power of two less 1.5 times 2**-25, where the sticky bit is the smaller operand's
+      bit 22 alone.
+    - cancel: exact cancellations at every level, tiny and large, and partial ones that leave 1 to
+      24 leading zeros in the quad and row adders.
+    - tie: multiply-adds of the SpMV pipe whose exact result is a tie that stays even, with the
+      leading one at every window bit from 24 to 70, so at every leading-zero count up to 49.
+    - booth: rows of one zero entry with d = +-0 or a subnormal d against a p whose fraction makes
+      Booth digits of two, on both pipes, so that ph = d * p is a zero whose sign reaches x.
+    - random: rows of random length and values, a quarter of the entries cancelling earlier ones.
+    """
+    rng = random.Random(seed)
+    factors = [pack(0, rng.randrange(1 << 23, 1 << 24) | 1, -23) for _ in FACTOR_ROWS]
+    special_x0 = {ONE_ROW: ONE, MINUS_ONE_ROW: MINUS_ONE, UNIT_ROW: 0}
+    special_x0.update(zip(FACTOR_ROWS, factors))
+    plain = list(range(15, BODY_ROWS))
+    body_rows, body_b, body_x0, body_d = body(rng, special_x0, plain)
+    column_factors = [ONE] + factors
+
+    rows = [None] * ROWS
+    b = [0] * ROWS
+    x0 = [0] * ROWS
+    d = [ONE] * ROWS
+    amplified = []
+    kinds = {}
+    for row, entries in body_rows.items():
+        rows[row] = entries
+        b[row] = body_b[row]
+        x0[row] = body_x0[row]
+        d[row] = body_d[row]
+        kinds[row] = ("body",)
+
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+        one = base + ONE_ROW
+        factor_columns = [one] + [base + index for index in FACTOR_ROWS]
+
+        # Zero-product probes of each pipe: d, sign of b, fraction of b, x0
+        booth = {0: [], 1: []}
+        for parity in (0, 1):
+            for d_value in (0, NEGATIVE_ZERO, EDGE_SUBNORMAL, EDGE_NEGATIVE_SUBNORMAL):
+                for b_sign in (0, 1):
+                    for fraction in BOOTH_FRACTIONS:
+                        booth[parity].append((d_value, b_sign, fraction, NEGATIVE_ZERO))
+                        if d_value in (0, NEGATIVE_ZERO):
+                            booth[parity].append((d_value, b_sign, fraction, 0))
+
+        # Summing probes
+        sums = []
+        for level in EDGE_SUM_LEVELS:
+            for kind in CARRY_KINDS:
+                for small_first in (False, True):
+                    sums.append(("carry", level, kind, 0, small_first))
+            for bit in range(23):
+                sums.append(("carry", level, "bit_add", bit, bit % 2 == 1))
+            for bit in range(22):
+                sums.append(("carry", level, "bit_sub", bit, bit % 2 == 0))
+            for exponent in (-107, -60, -20, 0, 25):
+                for sign in (0, 1):
+                    sums.append(("zero", level, exponent, sign))
+        for level in (2, 3):
+            for leading in range(1, 25):
+                sums.append(("cancel", level, leading))
+        for top in range(24, 71):
+            sums.append(("tie", top))
+
+        free = list(range(BODY_ROWS, LANE_ROWS))
+        for index in free:
+            row = base + index
+            if booth[index % 2]:
+                d[row], b_sign, fraction, x0[row] = booth[index % 2].pop(0)
+                kinds[row] = ("booth", d[row], b_sign, fraction, x0[row])
+                b[row] = pack(b_sign, (1 << 23) | fraction, rng.randrange(-30, -10))
+                rows[row] = [(0, one)]
+                continue
+            kind = sums.pop(0) if sums else ("random",)
+            kinds[row] = kind
+            b[row] = NEGATIVE_ZERO
+            amplified.append(row)
+            if kind[0] == "carry":
+                _, level, name, bit, small_first = kind
+                power = rng.randrange(-60, 0)
+                large, small = carry_operands(name, bit, power, rng.randrange(2))
+                first, second = (small, large) if small_first else (large, small)
+                rows[row] = sum_row(first, second, level, one)
+            elif kind[0] == "zero":
+                _, level, exponent, sign = kind
+                value = pack(sign, rng.getrandbits(24) | (1 << 23), exponent - 23)
+                rows[row] = sum_row(value, fp32.neg(value), level, one)
+            elif kind[0] == "cancel":
+                _, level, leading = kind
+                large = rng.getrandbits(24) | (1 << 23)
+                difference = (1 << (23 - leading)) | rng.getrandbits(23 - leading) if leading < 24 else 0
+                while large - difference < (1 << 23):
+                    large = rng.getrandbits(24) | (1 << 23)
+                sign = rng.randrange(2)
+                power = rng.randrange(-50, -20)
+                rows[row] = sum_row(pack(sign, large, power), pack(1 - sign, large - difference, power), level, one)
+            elif kind[0] == "tie":
+                top = kind[1]
+                operands = tie_operands(top, column_factors, rng.randrange(2), rng)
+                if operands is None:
+                    raise ValueError(f"no tie of the SpMV multiply-add at window bit {top}")
+                addend, value, factor = operands
+                rows[row] = [(addend, one)] + [(NEGATIVE_ZERO, one)] * 7 + [(value, factor_columns[factor])]
+            else:
+                entries = []
+                for _ in range(rng.choice([1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 17])):
+                    if entries and rng.random() < 0.25:
+                        value, column = rng.choice(entries)
+                        entries.append((fp32.neg(value), column))
+                        continue
+                    column = base + rng.choice([ONE_ROW, MINUS_ONE_ROW] + FACTOR_ROWS + plain)
+                    value = pack(rng.randrange(2), rng.getrandbits(24) | (1 << 23), rng.randrange(-50, -20))
+                    entries.append((value, column))
+                rows[row] = entries
+        if booth[0] or booth[1] or sums:
+            raise ValueError(f"lane {lane} has no room for every probe")
+
+        # Overflow (t,t) from lane 1's unit row, so that omega is taken as zero
+        if lane == 1:
+            row = base + LANE_ROWS - 1
+            rows[row] = [(fp32.from_float(1e25), base + UNIT_ROW)]
+            b[row] = 0
+            amplified.remove(row)
+            kinds[row] = ("coupling",)
+    b[LANE_ROWS + UNIT_ROW] = ONE
+
+    # Cancel the high part of alpha * ph on the summing probes
+    system = System("fp_edges", rows, b, x0, d)
+    alpha = first_alpha(system)
+    for row in amplified:
+        v = cluster.row_sum(rows[row], x0)
+        ph = fp32.mul(d[row], fp32.fma(MINUS_ONE, v, b[row]))
+        x0[row] = amplifier(alpha, ph)
+    system = System("fp_edges", rows, b, x0, d)
+    system.alpha = alpha
+    system.amplified = sum(1 for row in amplified if x0[row] != NEGATIVE_ZERO)
+    system.kinds = kinds
+    return system
+
+
+OVERFLOW_ROW = 0
+OVERFLOW_ENTRY = -20
+OVERFLOW_B = 30
+
+
+def divide_overflow(seed=17):
+    """Return a diagonal system with b and x0 = 0 outside one row a lane, whose alpha is 1 / (A d).
+
+    The row's entry is 2**-20, its b is 2**30, and d of that row sets alpha: d = 2**-110 gives
+    alpha = 2**130, whose biased exponent (257) needs bit 8 of the divider's exponent and
+    overflows, d = 2**-108 gives 2**128, which overflows on an exponent of 255, and d = 2**-107
+    gives 2**127, the top binade. system.d_values lists those d.
+    """
+    rng = random.Random(seed)
+    rows = []
+    d = []
+    b = [0] * ROWS
+    for row in range(ROWS):
+        diagonal = fp32.from_float(rng.uniform(2.0, 3.0))
+        rows.append([(diagonal, row)])
+        d.append(inverse(diagonal))
+    for lane in range(LANES):
+        row = lane * LANE_ROWS + OVERFLOW_ROW
+        rows[row] = [(power_of_two(OVERFLOW_ENTRY), row)]
+        b[row] = power_of_two(OVERFLOW_B)
+    system = System("divide_overflow", rows, b, [0] * ROWS, d)
+    system.d_values = [power_of_two(-110), power_of_two(-108), power_of_two(-107)]
+    return system
+
+
+def overflow_d(system, value):
+    """Return the system's d with value on the overflow rows."""
+    d = list(system.d)
+    for lane in range(LANES):
+        d[lane * LANE_ROWS + OVERFLOW_ROW] = value
+    return d
