@@ -247,4 +247,4 @@ Every run that decided something has a record in this folder, named in the last 
      - drop 2.27% and 3.30% on VDD, against 2%
      - *Hand-off views and power-feed trials*
 
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing* and *Hand-off views and power-feed trials*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Mutant tests, FP32 datapath*, *Release 1.0 run*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing* and *Hand-off views and power-feed trials*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
