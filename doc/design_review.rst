@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, and the clock tree runs added A4. Each row names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, the clock tree runs added A4, and the intake of release 1.0 added A5 to A7. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,18 @@ The plan was reviewed against the requirements before any design work, by workin
      - high
      - The gates open on registered state alone and ``m_axis_tready`` selects the data at the registers. No clock-gate enable depends on an input port in the same cycle.
      - the run record *Cluster clock tree* and the bench (all runs, unchanged figures)
+   * - A5
+     - On a second draw of mutants, the sign-off benches let 7 of 30 through at each level: FP32 rounding carries, sticky bits, exact cancellations, leading-zero counts and zero products in the lanes, the divider's exponent bit 8, the breakdown monitor's comparison at its threshold, and reset values. The solver's data and the bench's reset sequences seldom reach these cases.
+     - medium
+     - New sign-off bench runs from the specification: ``fp_edges`` (FP32 edge rows in every lane and quotients that need exponent bit 8) and ``control`` (every threshold at its value and one ulp either side, resets from a random state in a LOAD and in a pass, STATUS held at the port).
+     - each survivor applied by hand and caught (*Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*); mutants at seeds 2, 3 and 4 on both levels (*Release 1.1 run*)
+   * - A6
+     - Both sign-off modes held ``scan_en`` constant, so its paths into the scan enables and clock-gate test enables were timed in neither mode. With ``scan_en`` free at 900 MHz they missed setup by 144 ps at SS.
+     - medium
+     - Patterns are applied by launch-on-capture, and ``scan_en`` settles within one shift period. The ``shift`` mode leaves ``scan_en`` free as a scan input at the 10 ns period, with the other scan inputs' budget.
+     - both sign-off runs, slack check in the ``shift`` mode at SS, TT and FF (*Release 1.1 run*)
+   * - A7
+     - The timing views promised up to 41.2 ps more slack than the level had. ``write_timing_model`` drops the derates, the view session counted the 3 fF port load twice, and the cluster's ``max_clock_tree_path`` left out the lane's own tree. The cluster was placed, repaired and signed off through the lane's views.
+     - high
+     - Each setup and hold arc takes its port's derate difference, the port load is left to the chip, and the clock tree arcs are the derated register arrivals with a hardened block's own tree. The cluster was rebuilt and closed on the corrected lane views.
+     - ``make views-check`` on both levels, both modes and three corners, port by port (*Hand-off views against both levels*); cluster sign-off against flat timing (*Release 1.1 run*)
