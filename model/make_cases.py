@@ -464,6 +464,14 @@ def divide_overflow():
         case.load(cluster.VECTOR_D, systems.overflow_d(system, value))
         case.start()
         case.stream()
+
+    # Add one solve for each lane's NaN row
+    for lane in range(systems.LANES):
+        b, d = systems.nan_row_vectors(system, lane)
+        case.load(cluster.VECTOR_B, b)
+        case.load(cluster.VECTOR_D, d)
+        case.start()
+        case.stream()
     case.run()
 
     # Stop on an alpha whose quotient misses the exponents 257 and 255 or the top binade
@@ -477,6 +485,14 @@ def divide_overflow():
     expect(case, 2, cluster.CONVERGED, 1, 2)
     if case.model.solves[2]["alpha"] != systems.power_of_two(127):
         raise SystemExit("divide_overflow: the third alpha is not 2**127")
+
+    # Stop unless each NaN row's v makes alpha NaN
+    for lane in range(systems.LANES):
+        index = 3 + lane
+        expect(case, index, cluster.ALPHA_BREAKDOWN, 0, 1)
+        if case.model.solves[index]["alpha"] != fp32.QUIET_NAN:
+            raise SystemExit(f"divide_overflow: the NaN row of lane {lane} gave alpha {case.model.solves[index]['alpha']:08x}")
+    print(f"divide_overflow: {systems.LANES} NaN rows give alpha {fp32.QUIET_NAN:08x}")
     return case
 
 

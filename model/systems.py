@@ -1112,6 +1112,8 @@ def fp_edges(seed=16):
 OVERFLOW_ROW = 0
 OVERFLOW_ENTRY = -20
 OVERFLOW_B = 30
+NAN_ROW = 1
+NAN_ENTRY = 100
 
 
 def divide_overflow(seed=17):
@@ -1120,7 +1122,8 @@ def divide_overflow(seed=17):
     The row's entry is 2**-20, its b is 2**30, and d of that row sets alpha: d = 2**-110 gives
     alpha = 2**130, whose biased exponent (257) needs bit 8 of the divider's exponent and
     overflows, d = 2**-108 gives 2**128, which overflows on an exponent of 255, and d = 2**-107
-    gives 2**127, the top binade. system.d_values lists those d.
+    gives 2**127, the top binade. system.d_values lists those d. Row 1 of each lane holds
+    2**100 and -2**100 in partial sums 0 and 4, which read a zero ph in those three solves.
     """
     rng = random.Random(seed)
     rows = []
@@ -1134,9 +1137,30 @@ def divide_overflow(seed=17):
         row = lane * LANE_ROWS + OVERFLOW_ROW
         rows[row] = [(power_of_two(OVERFLOW_ENTRY), row)]
         b[row] = power_of_two(OVERFLOW_B)
+
+    # Split each NaN row into +2**100 and -2**100 under the two quad adders
+    for lane in range(LANES):
+        row = lane * LANE_ROWS + NAN_ROW
+        large = power_of_two(NAN_ENTRY)
+        zeros = [(NEGATIVE_ZERO, row)] * 3
+        rows[row] = [(large, row)] + zeros + [(fp32.neg(large), row)] + zeros
     system = System("divide_overflow", rows, b, [0] * ROWS, d)
     system.d_values = [power_of_two(-110), power_of_two(-108), power_of_two(-107)]
     return system
+
+
+def nan_row_vectors(system, lane):
+    """Return b and d of a solve in which only the lane's NaN row has a nonzero r.
+
+    b = 1 and d = 2**100 on that row make ph = 2**100, so its two large entries give +inf and
+    -inf at the quad adders and the row adder returns NaN for v.
+    """
+    row = lane * LANE_ROWS + NAN_ROW
+    b = [0] * ROWS
+    b[row] = ONE
+    d = list(system.d)
+    d[row] = power_of_two(NAN_ENTRY)
+    return b, d
 
 
 def overflow_d(system, value):

@@ -27,6 +27,15 @@ Two new cases, written by ``model/make_cases.py`` from ``model/systems.py``, go 
 
 Every existing case stayed byte for byte the same. The new run takes 1.0 to 1.6 s in ``run_bench.py``, 1.6 s on the lane's mutant bench and 2.4 s on the cluster's. ``make -j3 ci`` took 10 min 47 s from a build folder without the lane flow, against about 9 minutes before. Its sign-off step, at the default seed, passed lock, design, bench, coverage (99.2% of lines, 99.3% of branches) and mutants (29 of 30, 18 of 20), with 645 s in the mutants check.
 
+NaN at the row adder
+--------------------
+
+The third draw (``--seed 3``) left ``rtl/fp_add.v:91``, ``stage1_nan`` of ``u_lane0.u_spmv.u_row_add`` stuck at 0, at the lane level. No case gave that adder a NaN operand or an inf − inf sum. With the flag at 0, such a sum returns the infinity of operand a, and a NaN operand overflows to an infinity of its own sign.
+
+``divide_overflow`` now carries the probe. Row 1 of each lane holds 2^100 in partial sum 0 and −2^100 in partial sum 4, with −0 entries between them, so the row adder sums +inf and −inf once ph of that row overflows the products. The three overflow solves read a zero ph there and keep their results. Four more solves follow, one for each lane, with b = 1 and d = 2^100 on that lane's row and b = 0 elsewhere. v of the row is then NaN, (r^,v) is NaN and alpha is NaN, so each solve stops with an alpha breakdown after one pass. The mutant turns v into +inf, alpha into +0, and the solve goes on to SPMV2. The NaN stays out of every other lane's reductions because only one lane's row is live in each solve. Every other case file stayed byte for byte the same, and ``test=fp_edges`` takes 1.3 s in ``run_bench.py``.
+
+The survivor was applied by hand in a copy of the clone under ``/var/cache/culcairn/benchnan/scratch/``, through copies of ``fp_add``, ``spmv_pipe`` and ``bcg_lane`` that only ``u_lane0`` instantiates, so the other adders stayed intact. The log prints ``mutant stage1_nan stuck at 0 applied at bcg_cluster_tb.dut.u_lane0.u_spmv.u_row_add``. Ten of the eleven runs of ``run_bench.py`` passed there, and ``test=fp_edges,seed=9`` failed on the row given in the table below.
+
 Survivors applied by hand
 -------------------------
 
@@ -66,6 +75,9 @@ Each survivor was applied by hand in its own copy of the clone under ``/var/cach
    * - rtl/fp_add.v:149 (u_lane3.u_spmv.u_row_add), ``normalized[5]`` stuck at 1 in ``round_carry``
      - ``test=fp_edges,seed=9``
      - SOLUTION beat 111, word 7, x of row 1757 (lane 3, lane row 221): 2aaf4e06 expected, 36a858fc received. The row rounds ones with bit 1 clear up, at the row adder.
+   * - rtl/fp_add.v:91 (u_lane0.u_spmv.u_row_add), ``stage1_nan`` stuck at 0 (seed 3)
+     - ``test=fp_edges,seed=9``
+     - STATUS of the fourth ``divide_overflow`` solve (lane 0's NaN row), output beat 1031: cause 4 with alpha 7fc00000 after 1 pass expected. Received cause 3 with alpha 00000000 and rho 7fc00000, after 2 passes.
 
 The sign-off's own seed-2 mutant benches were also run on the new cases, with ``+signoff_mutant=N`` and ``+only=fp_edges,divide_overflow``. Those benches predate the ``fp_edges`` profile. Lane mutants 3, 15, 16, 24, 26 and 30 and cluster mutants 5 and 6 fail there too, and lane mutant 6 passes. In the netlist, mutants 26 and 30 also move alpha, so they fail from SOLUTION beat 7 on.
 
@@ -135,4 +147,5 @@ Tool lines
        +verilator+rand+reset+1 +test=stops_early +only=fp_edges,divide_overflow +seed=9 +period_ns=1.111 +signoff_mutant=N
    signoff run signoff/bcg_lane.toml --only mutants --seed 2 -j 4 --out build/signoff/seed2_lane_mutants_fp
    signoff run signoff/bcg_cluster.toml --only mutants --seed 2 -j 4 --out build/signoff/seed2_cluster_mutants_fp
+   signoff run signoff/bcg_lane.toml --only mutants --seed 3 -j 4 --out build/signoff/seed3_lane_mutants_nan
    time make -j3 ci
