@@ -36,6 +36,8 @@ The third draw (``--seed 3``) left ``rtl/fp_add.v:91``, ``stage1_nan`` of ``u_la
 
 The survivor was applied by hand in a copy of the clone under ``/var/cache/culcairn/benchnan/scratch/``, through copies of ``fp_add``, ``spmv_pipe`` and ``bcg_lane`` that only ``u_lane0`` instantiates, so the other adders stayed intact. The log prints ``mutant stage1_nan stuck at 0 applied at bcg_cluster_tb.dut.u_lane0.u_spmv.u_row_add``. Ten of the eleven runs of ``run_bench.py`` passed there, and ``test=fp_edges,seed=9`` failed on the row given in the table below.
 
+The seed-3 lane draw then passed in 241 s of mutants. ``test=fp_edges,seed=9`` catches mutant 6, and the draw over all modules catches 29 of 30 (at least 85% needed) and the control draw 19 of 20 (at least 70%). The remaining survivors are ``clock_gate.v:12``, the reset term of a dot accumulator's clock gate (number 3), and ``spmv_pipe.v:577``, ``pass_started`` held at 1 (number 101), both in the control-logic share.
+
 Survivors applied by hand
 -------------------------
 
