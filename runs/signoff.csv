@@ -1,31 +1,31 @@
 name,figure,value
 bcg_cluster,bench_cycles_per_iteration,10251
 bcg_cluster,bench_gather_latency,5
-bcg_cluster,cell_area_um2,4682.26
+bcg_cluster,cell_area_um2,4661.77
 bcg_cluster,core_area_um2,115353
 bcg_cluster,die_area_um2,115611
 bcg_cluster,die_aspect_height,0.97739
 bcg_cluster,die_aspect_width,1.02313
 bcg_cluster,excepted_endpoints,0
-bcg_cluster,exceptions,2
-bcg_cluster,hold_slack_ns,0.003207
+bcg_cluster,exceptions,1
+bcg_cluster,hold_slack_ns,0.004369
 bcg_cluster,period_ns,1.111
-bcg_cluster,power_mw,273.248
-bcg_cluster,setup_slack_ns,0.00607
+bcg_cluster,power_mw,273.161
+bcg_cluster,setup_slack_ns,0.010399
 bcg_cluster,synth_cells,28323
-bcg_cluster,timed_endpoints,23674
-bcg_cluster,wire_length_um,306915
+bcg_cluster,timed_endpoints,28923
+bcg_cluster,wire_length_um,305557
 bcg_lane,bench_cycles_per_iteration,10251
 bcg_lane,bench_gather_latency,5
 bcg_lane,cell_area_um2,6446.82
 bcg_lane,core_area_um2,23283.9
 bcg_lane,die_area_um2,23415.3
 bcg_lane,excepted_endpoints,0
-bcg_lane,exceptions,2
+bcg_lane,exceptions,1
 bcg_lane,hold_slack_ns,0.003406
 bcg_lane,period_ns,1.111
 bcg_lane,power_mw,57.3023
 bcg_lane,setup_slack_ns,0.032419
 bcg_lane,synth_cells,43289
-bcg_lane,timed_endpoints,24112
+bcg_lane,timed_endpoints,29795
 bcg_lane,wire_length_um,313433
