@@ -84,30 +84,31 @@ The cluster has one clock, ``core_clk`` on ``clk``, at 1.111 ns in the functiona
      - TT
      - FF
    * - ``bcg_cluster``, from its ``clk`` port
-     - 400.4 ps
-     - 297.3 ps
-     - 238.7 ps
+     - 391.3 ps
+     - 290.8 ps
+     - 233.5 ps
    * - ``bcg_lane``, from its ``clk`` pin
      - 244.5 ps
      - 186.2 ps
      - 152.3 ps
 
-The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 52 ps earlier at SS (401.6 and 349.1 ps) and 30 ps earlier at FF (239.3 and 209.3 ps), as ``make views-check`` reports.
+The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 51 ps earlier at SS (392.6 and 341.1 ps) and 27 ps earlier at FF (233.0 and 205.8 ps), as ``make views-check`` reports.
 
-The timing views contain the same relationship as setup and hold arcs referred to the pin, but without the derates (see *Timing views* below).
+The timing views contain the same relationship as setup and hold arcs referred to the pin, with the derates (see *Timing views* below).
 
 Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (12.4 ps at the worst, *Cluster routing and sign-off run*, fifth run).
 
 Timing views
 ------------
 
-The Liberty views are written by OpenROAD's ``write_timing_model`` from the finished level on its extracted wires, one corner a session. Use them to place the cluster and plan the chip's clock and NoC wiring, and sign off the chip with the cluster's netlist and extracted wires (and the lane's, once for each of ``u_lane0`` to ``u_lane3``), as ``make flat-timing`` does. Note that the views differ from the cluster's own timing in three ways.
+The Liberty views are written by OpenROAD's ``write_timing_model`` from the finished level on its extracted wires, one corner a session, in the functional mode with ``scan_en`` free, so they serve both modes. Use them to place the cluster and plan the chip's clock and NoC wiring, and sign off the chip with the cluster's netlist and extracted wires (and the lane's, once for each of ``u_lane0`` to ``u_lane3``), as ``make flat-timing`` does.
 
-- The writer times the cluster without its 5% derates, so the setup and hold arcs are underated. The delay arcs take your derates, but a derate does not change a check arc.
-- The view session keeps the specification's 3 fF output load, and the output tables already contain it at their smallest index, so a load that you add is counted on top of it.
-- Each output holds one clock-to-output delay a transition, so hold at the outputs misses the cluster's spread between early and late clock arrival.
+- Each setup and hold arc carries the level's 5% derates, measured port by port, because a derate that you set does not change a check arc. Apply your own derates as usual. They derate the clock-to-output arcs, which are written underated.
+- The output tables hold no port load. Your load is added at the level's last driver, not at the end of its port wire, so an output with a long port wire reads up to 9.7 ps of setup too early at the specified 3 fF (the cluster's ``scan_out[8]`` to ``scan_out[15]``), and about 3 ps/fF more at a larger load.
+- Each output holds one clock-to-output delay a transition, the late one, so hold at an output reads better through the view than on the level by up to 21 ps at SS, 14 ps at TT and 11 ps at FF.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock arrival with the derates, a lane's registers included (307.1 and 444.5 ps rise at SS on the cluster).
 
-In the release run, ``make views-check`` timed the cluster both ways at SS and FF against the same port budgets, counted from the same reference register, and compared the worst slack of each port group. A positive difference means that the view promises more slack than the cluster has. The table is from that run (*Release 1.0 run*), in ps. The check now covers both levels, both modes and TT, port by port, and fails on these views (*Hand-off views against both levels*).
+``make views-check`` times both levels both ways, in both modes at SS, TT and FF, against the same port budgets counted from the same reference register, and compares the worst slack of every port and every port group (*Hand-off views against both levels*). A positive difference means that the view promises more slack than the level has. The cluster's groups in the functional mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -120,56 +121,54 @@ In the release run, ``make views-check`` timed the cluster both ways at SS and F
      - Hold, view
    * - NoC inputs
      - SS
-     - 15.6
-     - 46.0 (+30.4)
-     - 33.2
-     - 57.0 (+23.8)
+     - 17.9
+     - 18.1 (+0.2)
+     - 30.7
+     - 30.7 (0.0)
    * - NoC inputs
      - FF
-     - 152.3
-     - 171.0 (+18.7)
-     - 11.1
-     - 25.3 (+14.2)
+     - 157.3
+     - 157.3 (0.0)
+     - 7.5
+     - 7.5 (0.0)
    * - NoC outputs
      - SS
-     - 171.6
-     - 161.4 (−10.2)
-     - 78.1
-     - 106.9 (+28.8)
+     - 166.6
+     - 168.2 (+1.5)
+     - 94.5
+     - 111.2 (+16.7)
    * - NoC outputs
      - FF
-     - 252.3
-     - 248.6 (−3.6)
-     - 39.1
-     - 53.7 (+14.6)
+     - 257.7
+     - 259.8 (+2.1)
+     - 44.5
+     - 52.0 (+7.5)
    * - Sideband and ``rst_n``
      - SS
-     - 260.6
-     - 259.3 (−1.3)
-     - 14.1
-     - 38.4 (+24.3)
+     - 311.7
+     - 319.4 (+7.7)
+     - 37.6
+     - 37.6 (0.0)
    * - Sideband and ``rst_n``
      - FF
-     - 366.9
-     - 366.1 (−0.7)
-     - 6.7
-     - 21.3 (+14.7)
+     - 403.0
+     - 410.3 (+7.3)
+     - 23.4
+     - 23.4 (0.0)
    * - Scan
      - SS
-     - −105.9
-     - −64.7 (+41.2)
-     - −15.6
-     - 7.5 (+23.1)
+     - −38.6
+     - −38.6 (0.0)
+     - 19.0
+     - 19.0 (0.0)
    * - Scan
      - FF
-     - 237.5
-     - 263.4 (+25.8)
-     - −4.3
-     - 9.8 (+14.2)
+     - 289.6
+     - 289.6 (0.0)
+     - 11.4
+     - 11.4 (0.0)
 
-The views are written with ``scan_en`` free, so the scan rows include the paths from ``scan_en`` to the clock gates, which the functional mode does not time (see *Scan*). If you time the cluster from its views, keep 45 ps of setup and 30 ps of hold margin at its ports at SS, and 30 ps and 15 ps at FF.
-
-The ``min_clock_tree_path`` arcs of the cluster's views give the earliest register clock arrival (331.2 ps rise at SS). The ``max_clock_tree_path`` arcs are wrong. The writer finds the latest sink after adding a lane's own tree, but writes that lane's pin arrival without it (152.7 ps rise at SS, against 420.9 ps for the latest register inside ``u_lane0``). Use the mean arrivals in the table above instead. The lane's own views have no lanes inside them, and their clock tree arcs are the earliest and latest of its registers.
+The scan rows of the functional mode include the paths from ``scan_en`` at 900 MHz, which no mode times (see *Scan*). If you time the cluster from its views, keep 10 ps of setup margin at its outputs, and 21 ps of hold margin at its outputs at SS and 11 ps at FF. The inputs need none.
 
 Port budgets
 ------------
@@ -191,7 +190,7 @@ Port budgets
      - 333 ps (30% of the period)
      - 0 ps
 
-Each port is specified with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load, with 33 ps of setup and 8 ps of hold uncertainty and 5% derates. The shift mode keeps the same shares of its 10 ns period, and the sideband and ``rst_n`` keep 500 ps.
+Each port is specified with a ``BUFx4_ASAP7_75t_R`` driver and a 3 fF load, with 33 ps of setup and 8 ps of hold uncertainty and 5% derates. The shift mode keeps the same shares of its 10 ns period, so ``scan_en`` and the scan ports keep 3 ns outside, and the sideband and ``rst_n`` keep 500 ps.
 
 Reset
 -----
@@ -203,7 +202,12 @@ Scan
 
 The cluster has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``: 16 from the lanes (1,398 or 1,399 flops each) and 4 of its own (1,298 or 1,299), 27,567 flops in all. ``scan_en`` high selects shift, and the shift mode is timed at 100 MHz. The ASAP7 scan flop has only an inverted output, so data inverts at every stage of a chain. Clock gates open while ``scan_en`` is high.
 
-Functional sign-off holds ``scan_en`` low and shift sign-off holds it high, so the paths from ``scan_en`` to the clock gates' test enables are not timed at speed. In the flow's own report, with ``scan_en`` free, they miss setup by up to 144 ps at SS. A capture scheme that switches ``scan_en`` at speed needs them closed first. With ``scan_en`` free, its hold path into the scan enable of the reset register ``reset_west_n`` also reads −15.6 ps at SS and −4.3 ps at FF (``make views-check``), so ``scan_en`` must not change until 16 ps after the cluster's mean register arrival.
+Patterns are applied by launch-on-capture. Functional sign-off holds ``scan_en`` low, and shift sign-off leaves it free as a scan input at the 10 ns shift period, timed in setup and hold at SS, TT and FF into every scan enable and clock-gate test enable (+6.16 ns of setup and +45.4 ps of hold at the worst, *Release 1.1 run*). The chip must therefore guarantee the following at ``scan_en``:
+
+- It is launched by ``core_clk`` and reaches the cluster's port within 3 ns (30% of the shift period) after the cluster's mean register clock arrival, and not before that arrival, with the specified driver.
+- It changes only between a shift and a capture, and it is held for one whole shift period (10 ns) before the next clock edge, so it never switches between two pulses at the functional rate.
+
+The paths from ``scan_en`` are not closed at 900 MHz. In the flow's own report, with ``scan_en`` free at the functional period, they miss setup by up to 144 ps at SS, so a launch-on-shift scheme would need them closed first.
 
 Power
 -----

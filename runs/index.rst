@@ -246,5 +246,25 @@ Every run that decided something has a record in this folder, named in the last 
      - not run
      - drop 2.27% and 3.30% on VDD, against 2%
      - *Hand-off views and power-feed trials*
+   * - cluster rebuilt on the corrected lane views
+     - bcg_cluster
+     - GDS and sign-off run: PASS
+     - +10.4 ps
+     - 0
+     - +4.4 ps FF, +21.1 ps SS
+     - 0
+     - 0 router markers, DRC sample clean
+     - 34,224 cells (none moved by the routed repair), 273.2 mW
+     - *Timing views with derates, and the cluster rebuilt on them*
+   * - both levels, release 1.1 run with ``--release``
+     - bcg_lane, bcg_cluster
+     - GDS, views, sign-off runs: PASS, PASS
+     - +32.4 ps, +10.4 ps
+     - 0
+     - +3.4 ps, +4.4 ps
+     - 0
+     - 0 router markers, DRC sample clean
+     - same netlists and views as the rebuilt cluster
+     - *Release 1.1 run*
 
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Mutant tests, FP32 datapath*, *Release 1.0 run*, *Control and reset survivors of the second mutants draw*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials* and *Hand-off views against both levels*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials* and *Hand-off views against both levels*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

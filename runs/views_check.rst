@@ -5,7 +5,7 @@ Hand-off views against both levels
 
 Every signal port's worst setup and hold slack is compared, and each group's worst. The lane's ports are grouped by interface: ``nz_``, ``ld_``, ``cmd_``, ``sc_``, ``gq_``, ``gr_``, ``pw_``, ``ps_``, ``xo_``, ``st_``, ``rst_n`` and ``scan_``. The lane never reads ``nz_data[61:43]``, which drive nothing in the layout and have no arc in the view, and the check accepts them only on both counts.
 
-The run used views written by the new ``flow/views.tcl`` into the working build: the lane's on the release lane, and the cluster's on the release cluster layout through the new lane views. The cluster is being rebuilt on the new lane views, so its rows below test the check rather than the next hand-off.
+The check was first developed on views that the new ``flow/views.tcl`` wrote on the release 1.0 layouts. The figures below are from the build that the release 1.1 run repeated: the lane's layout of release 1.0 with its new views, and the cluster rebuilt on them (*Timing views with derates, and the cluster rebuilt on them*).
 
 Tolerance
 ---------
@@ -21,20 +21,22 @@ A view holds one clock-to-output table a transition, the underated late delay, a
      - Widest spread L − E
      - Tolerance
    * - SS
-     - 20.9 ps
-     - cluster ``m_axis_tvalid``
-     - 88.4 ps
+     - 20.3 ps
+     - cluster ``m_axis_tdata[135]``
+     - 88.2 ps
      - 21 ps
    * - TT
      - 13.6 ps
-     - cluster ``scan_out[17]``
-     - 65.5 ps
+     - cluster ``m_axis_tdata[135]``
+     - 65.4 ps
      - 14 ps
    * - FF
-     - 10.3 ps
-     - cluster ``s_axis_tready``
-     - 52.7 ps
+     - 9.9 ps
+     - cluster ``m_axis_tdata[136]``
+     - 52.2 ps
      - 11 ps
+
+The tolerance was derived on the release 1.0 cluster layout, where the widest gaps were 20.9, 13.6 and 10.3 ps (at ``m_axis_tvalid``, ``scan_out[17]`` and ``s_axis_tready``).
 
 The whole spread L − E is not the tolerance, because the chip's own derates make most of it from the single table. At 88.4 ps it would also have passed every fault of the release views. The check fails when a run measures a wider gap than the stated tolerance, and when any port or group of a view reads more slack than its level by more than the tolerance.
 
@@ -58,10 +60,10 @@ No port or group exceeds the tolerance. The group rows of the functional mode at
    bcg_lane    func  SS     status                273.4      274.5       +1.1       76.0       89.1      +13.0
    bcg_lane    func  SS     reset                 232.4      232.4       +0.0       74.4       74.4       +0.0
    bcg_lane    func  SS     scan                 -112.6     -112.5       +0.0        4.9        4.9       +0.0
-   bcg_cluster func  SS     noc_input              15.6       15.8       +0.2       33.2       33.2       +0.0
-   bcg_cluster func  SS     noc_output            171.6      173.0       +1.4       78.1       94.8      +16.6
-   bcg_cluster func  SS     sideband              260.6      265.5       +4.9       14.1       14.1       +0.0
-   bcg_cluster func  SS     scan                 -105.9     -105.9       +0.0      -15.6      -15.6       +0.0
+   bcg_cluster func  SS     noc_input              17.9       18.1       +0.2       30.7       30.7       +0.0
+   bcg_cluster func  SS     noc_output            166.6      168.2       +1.5       94.5      111.2      +16.7
+   bcg_cluster func  SS     sideband              311.7      319.4       +7.7       37.6       37.6       +0.0
+   bcg_cluster func  SS     scan                  -38.6      -38.6       +0.0       19.0       19.0       +0.0
 
 The most optimistic port of each check, in the functional mode:
 
@@ -74,21 +76,21 @@ The most optimistic port of each check, in the functional mode:
    bcg_lane.func.TT         hold   pw_data[15]             70.39      82.76     +12.37
    bcg_lane.func.FF         setup  ps_data[18]            302.36     304.68      +2.32
    bcg_lane.func.FF         hold   pw_data[15]             53.39      62.72      +9.33
-   bcg_cluster.func.SS      setup  scan_out[11]           541.14     550.31      +9.17
-   bcg_cluster.func.SS      hold   m_axis_tvalid          130.72     150.79     +20.07
-   bcg_cluster.func.TT      setup  scan_out[11]           575.60     584.97      +9.37
-   bcg_cluster.func.TT      hold   scan_out[17]           195.88     209.02     +13.14
-   bcg_cluster.func.FF      setup  scan_out[11]           596.23     605.71      +9.48
-   bcg_cluster.func.FF      hold   scan_out[17]           159.48     169.10      +9.62
+   bcg_cluster.func.SS      setup  scan_out[12]           403.78     413.21      +9.43
+   bcg_cluster.func.SS      hold   m_axis_tdata[184]      126.34     145.13     +18.79
+   bcg_cluster.func.TT      setup  scan_out[12]           475.69     485.30      +9.61
+   bcg_cluster.func.TT      hold   scan_out[17]           185.59     198.15     +12.56
+   bcg_cluster.func.FF      setup  scan_out[12]           518.56     528.26      +9.70
+   bcg_cluster.func.FF      hold   scan_out[17]           148.67     157.99      +9.32
 
-The inputs of the lane agree to 0.01 ps in setup and hold at every corner, so the derates that the new views carry are exact there. The largest pessimism is −0.01 ps on the lane and −6.16 ps on the cluster (hold at ``scan_out[11]``, FF). The whole run took 141 s (``make views-check``, 140 s of it in the 24 sessions).
+The inputs of the lane agree to 0.01 ps in setup and hold at every corner, so the derates that the new views carry are exact there. The largest pessimism is −0.01 ps on the lane and −6.39 ps on the cluster (hold at ``scan_out[12]``, FF). On the release 1.0 cluster layout the same check gave the same lane rows and cluster differences within 2.8 ps of these. The whole run took 141 s there (``make views-check``, 140 s of it in the 24 sessions).
 
 Differences within the tolerance
 --------------------------------
 
 Two differences are not the output gap. Both are below the tolerance and stay in the views.
 
-- Output tables take added load at the last driver, not at the end of the port wire. At SS, with the derates set aside, the cluster's own late fall delay at ``scan_out[11]`` is 566.3, 585.5 and 604.1 ps at 0, 5.76 and 11.52 fF on the port (3.3 ps/fF). The view, read at its pin capacitance of 16.3 fF plus the same loads, gives 566.3, 568.8 and 570.9 ps (0.4 ps/fF). The view equals the level at no load and reads 8.7 ps early at the 3 fF of the constraints, 9.2 ps with the derates. Its transition there is under 20 ps, against 169 ps at the port. ``tc_done`` and ``tc_brk_irq`` (+4.9 and +4.6 ps) and ``scan_out[8]`` to ``scan_out[15]`` (+5.1 to +9.2 ps) have the longest port wires. A larger load in the chip widens the difference by about 2.9 ps/fF at ``scan_out[11]``.
+- Output tables take added load at the last driver, not at the end of the port wire. On the release 1.0 cluster layout at SS, with the derates set aside, the cluster's own late fall delay at ``scan_out[11]`` is 566.3, 585.5 and 604.1 ps at 0, 5.76 and 11.52 fF on the port (3.3 ps/fF). The view, read at its pin capacitance of 16.3 fF plus the same loads, gives 566.3, 568.8 and 570.9 ps (0.4 ps/fF). The view equals the level at no load and reads 8.7 ps early at the 3 fF of the constraints, 9.2 ps with the derates. Its transition there is under 20 ps, against 169 ps at the port. ``tc_done`` and ``tc_brk_irq`` (+4.9 and +4.6 ps) and ``scan_out[8]`` to ``scan_out[15]`` (+5.1 to +9.2 ps) have the longest port wires. A larger load in the chip widens the difference by about 2.9 ps/fF at ``scan_out[11]``.
 - The setup arc of ``s_axis_tvalid`` is 2.32 ps optimistic at SS (1.33 at TT, 0.66 at FF). Its worst path passes ``u_noc_rx/_4657_``, whose other input is the ``s_axis_tready`` port net. The 3 fF on that port raise the slew at ``u_noc_rx/_4679_/B`` from 51.3 to 58.0 ps, and the view is written without the load.
 
 Release views

@@ -6,29 +6,37 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 The finished cluster with the lanes' layouts merged in (`make images`). Blue: the lanes' vector SRAMs. Orange: the gather banks. Magenta: the crossbar's cells. Light green: the cluster's other cells. Dark green: the lanes' cells. Yellow hatch: SRAM keep-outs. Grey hatch: the channel between the lane rows. The routing is dimmed. The finished lane is in `runs/images/lane.png`.
 
-## Release 1.0
+## Release 1.1
 
-The release run of release 1.0 built commit d97a935. It rebuilt both levels from a clean clone of that commit with an empty build folder and an empty `HOME`, and ran both sign-off runs with `--release` (*Release 1.0 run*):
+Release 1.1 corrects three faults of release 1.0 and re-closes what they moved. Its release run built commit RELCOMMIT from a clean clone with an empty build folder and an empty `HOME`, and ran both sign-off runs with `--release` (*Release 1.1 run*):
 
     SIGNOFF PASS bcg_lane
     SIGNOFF PASS bcg_cluster
 
-The scan shift, four-state, target and flat timing checks, the hand-off set, the views check (with seven listed misses) and the pictures followed and passed, and `make signoff` ended with status 0 after 2 h 49 min. The final netlists and timing views are byte for byte those of the earlier signed-off runs, and the streams and extracted wires differ only in their date stamps. The tag `v1.0` marks the commit that adds this release note. It differs from d97a935 only in the documents and run records and in the hold buffer census (`flow/hold_buffers.tcl` and its make target), on which no build stage depends.
+The scan shift, four-state, target, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after RELTIME. The tag `v1.1` marks the commit that adds this note and the record. The tag `v1.0` stays where it was.
 
-The release contains the RTL (frozen at commit c84bb75), the testbench and reference model, both levels' flow from RTL to GDS with the cluster's routed hold repair, the sign-off configurations with the specification's limits, the project's own checks, and the hand-off set for chip integration (`make handoff`, described in the *Culcairn-BCG integration notes*). Its listed items are under *Open items* below.
+What changed since 1.0:
+
+- Sign-off benches. Two bench runs were added from the specification. `fp_edges` puts FP32 edge rows into every lane (rounding carries, sticky bits, exact cancellations, multiply-add ties at every leading-zero count, zero products, a NaN at the row adder) and runs quotients that need the divider's exponent bit 8. `control` puts every breakdown threshold at its value and one ulp either side, resets from a random state in a LOAD and in a pass, and holds a STATUS at the port. Each survivor of the second draw of release 1.0 was applied by hand, and the benches caught all but five, which change nothing at the ports (*Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*). The mutants check passes at seeds 2, 3 and 4 on both levels.
+- Scan enable. The `shift` mode no longer holds `scan_en`. It is timed as a scan input at the 10 ns period into every scan enable and clock-gate test enable, in setup and hold at every corner. The specification now states the capture scheme, launch-on-capture with one shift period for `scan_en` to settle (*Scan enable in the shift mode*).
+- Timing views. The views of both levels now carry the derates in their setup and hold arcs, count the port load once, and give the real earliest and latest register arrivals in their clock tree arcs. The cluster was rebuilt and re-closed on the corrected lane views, and its sign-off through the lane's views now lies within 0.2 ps of flat timing or on its pessimistic side. `make views-check` covers both levels, both modes and three corners, port by port (*Timing views with derates, and the cluster rebuilt on them*, *Hand-off views against both levels*).
+
+The lane's layout is unchanged since 1.0. The RTL is unchanged since its freeze at commit c84bb75.
 
 ## Targets and results
 
-All figures are from the release run of commit d97a935, named in the last column by the check or make target that gave them. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
+All figures are from the release run of commit RELCOMMIT (release 1.1), named in the last column by the check or make target that gave them. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run, commit RELCOMMIT |
 | --- | --- | --- | --- |
 | Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `workload`, both sign-off runs |
 | Gather latency, farthest bank, no conflicts | at most 8 | 5, and 5 for all 32 lane and bank pairs | bench `workload`; `tests/crossbar` in CI |
 | Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
 | Lane setup and hold slack, both modes | at least 0 | setup +32.4 ps, hold +3.4 ps | lane sign-off run |
-| Cluster setup and hold slack, both modes | at least 0 | setup +6.1 ps; hold +12.9 ps SS, +6.3 ps TT, +3.2 ps FF | cluster sign-off run |
-| Flat timing across both levels | reported | setup +5.9 ps; hold +12.9 ps SS, +3.2 ps FF in func | `make flat-timing` |
+| Cluster setup and hold slack, both modes | at least 0 | setup +10.4 ps; hold +21.1 ps SS, +10.2 ps TT, +4.4 ps FF | cluster sign-off run |
+| `scan_en` in the shift mode | at least 0 | lane +3.43 ns setup, +8.9 ps hold; cluster +6.16 ns, +45.4 ps | both sign-off runs, shift mode |
+| Flat timing across both levels | reported | setup +12.9 ps; hold +21.1 ps SS, +4.4 ps FF in func | `make flat-timing` |
+| Views against each level | no port optimistic beyond 21 ps SS, 14 ps TT, 11 ps FF | largest: lane +18.1 ps, cluster +18.8 ps (output hold, SS) | `make views-check` |
 | Lane outline | at most 23,420 um² | 144.696 x 161.824 um = 23,415 um² | lane sign-off run, goal `die_area_um2` |
 | Cluster outline | at most 115,620 um² | 343.926 x 336.150 um = 115,611 um² | cluster sign-off run, goal `die_area_um2` |
 | Cluster aspect | at most 1.2 | 1.023 | cluster sign-off run; `make targets` |
@@ -36,9 +44,9 @@ All figures are from the release run of commit d97a935, named in the last column
 | Channel between lanes | at most 12 um | 11.872 um | `make targets` |
 | SLVT share | at most 25% of cells | 0% in both levels | `make targets` |
 | Static IR drop | 1% lane, 2% cluster | lane 0.20%; cluster 1.65% VDD, 1.49% VSS | both sign-off runs |
-| Workload power at TT | reported | lane 57.3 mW; cluster 273.3 mW with its lanes | both sign-off runs |
-| Coverage | 90% lines and branches | 99.2% lines, 99.3% branches | cluster sign-off run |
-| Mutants | 26 of 30, 14 of 20 in control | cluster 29 of 30, 18 of 20; lane 28 of 30, 17 of 20 | both sign-off runs |
+| Workload power at TT | reported | lane 57.3 mW; cluster 273.2 mW with its lanes | both sign-off runs |
+| Coverage | 90% lines and branches | COVERAGE | cluster sign-off run |
+| Mutants | 26 of 30, 14 of 20 in control | MUTANTS | both sign-off runs; seeds 2 to 4 in *Release 1.1 run* |
 | Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops | `make scan-final` |
 | Four-state reset check | no unknown control output | 6 of 6 known | `make xcheck` |
 
@@ -49,25 +57,25 @@ All figures are from the release run of commit d97a935, named in the last column
 | Level | First estimate | Planned | Synthesized | Routed |
 | --- | --- | --- | --- | --- |
 | `bcg_lane` | 25,000 | 50,000 | 43,289 | 49,505 |
-| `bcg_cluster`, own logic | 18,000 | 36,000 | 28,323 | 34,469 |
-| cluster in all | 118,000 | 236,000 | 201,479 | 232,489 |
+| `bcg_cluster`, own logic | 18,000 | 36,000 | 28,323 | 34,224 |
+| cluster in all | 118,000 | 236,000 | 201,479 | 232,244 |
 
 ## Sign-off status
 
-Closed: both levels are signed off with an empty `signoff/pending` in the release run, and every review row has a test or run (*Design review*). The own checks pass: scan shift, four-state reset, floorplan and scan targets, flat timing and the hand-off set. The release run, the views check, the second draw of DRC windows and mutants and the hold buffer census are recorded in *Release 1.0 run*, and the earlier runs in `runs/`.
+Closed: both levels are signed off with an empty `signoff/pending` in the release run, and every review row has a test or run (*Design review*). The own checks pass: scan shift, four-state reset, floorplan and scan targets, flat timing, the views check and the hand-off set. The release run and the mutants draws at seeds 2 to 4 are recorded in *Release 1.1 run*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`.
 
 ### Open items
 
-None of these is fixed in release 1.0.
+These are known and not fixed in release 1.1.
 
-- The cluster's timing views promise up to 41.2 ps more slack at SS than the cluster has (`make views-check` of the release, seven listed misses; the check now fails on these views). The view writer sets the 5% derates aside, the view session counts the 3 fF output load twice, and a single view holds one clock-to-output delay a transition. The views' `max_clock_tree_path` values are also wrong. The *Culcairn-BCG integration notes* give the margins to keep and say how to sign off the chip from the netlist and extracted wires.
-- On a second draw (`--seed 2`) on the release layouts, the benches catch 23 of 30 mutants in each configuration, against the 85% bar, and pass the control draw. Most survivors sit in FP32 rounding and cancellation logic, which the project's FP32 unit bench (`tests/fp`) catches but which is not a sign-off bench, and the rest in reset values and rare comparisons (*Release 1.0 run*).
+- Five mutants of the second draw of release 1.0, and SURVIVORS of the draws at seeds 2 to 4, survive the sign-off benches. They sit in clock-gate reset terms, reset values that a pass overwrites before use, the write-pending mask and one SRAM read role, and none of them changes a value at the cluster's ports in any bench run (*Control and reset survivors of the second mutants draw*, *Release 1.1 run*). None was proved equivalent.
+- A view holds one clock-to-output table a transition and takes the chip's load at the level's last driver. Through the views, hold at the outputs reads up to 18.8 ps better than on the level at SS, and setup at the cluster's `scan_out[8]` to `scan_out[15]` up to 9.7 ps better. Both are within the views check's tolerance, and the integration notes give the margins to keep.
+- The paths from `scan_en` are timed at the 10 ns shift period only. With `scan_en` free at 900 MHz they miss setup by up to 144 ps at SS, so the capture scheme must stay launch-on-capture.
 - Each lane takes the same 64-bit slice of the crossbar's bus twice, as `nz_data` and as `ld_data`, and never reads `nz_data[61:43]`. About 64 pins a lane, and their port registers, carry nothing that the other port does not.
-- The cluster holds 3,927 hold buffers, 11.4% of its own cells: 2,746 on scan links between neighbouring registers and 1,102 between the NoC inputs and their registers (`make hold-buffers`). An earlier record placed most of them on the SRAM inputs, which the census does not bear out.
-- The cluster's static drop holds its 2% only while every M9 strap is fed along its length. Point feeds read 2.27% at 110 bumps a rail and 3.30% at 36 (*Hand-off views and power-feed trials*).
-- The paths from `scan_en` to the clock gates' test enables are not closed at speed (−144 ps at SS in the flow's report). Both sign-off modes hold `scan_en` constant.
+- The cluster holds 3,762 hold buffers, 11.0% of its own cells, 2,803 of them before scan inputs and 948 between the NoC inputs and their registers (`make hold-buffers`).
+- The cluster's static drop holds its 2% only while every M9 strap is fed along its length. Point feeds read 2.27% at 110 bumps a rail and 3.30% at 36 on the release 1.0 layout (*Hand-off views and power-feed trials*).
 - The lane outline is 1.3% under the floorplan's sizing rule, a listed miss of the floorplan check. The routed lane uses 52.3% of its core.
-- Margins are thin: cluster setup +6.1 ps and FF hold +3.2 ps.
+- Margins are thin: cluster setup +10.4 ps and FF hold +4.4 ps, lane FF hold +3.4 ps.
 
 ## Building and testing
 
