@@ -29,23 +29,23 @@ Hand-off set
    * - ``flat_timing.txt``
      - the summary of ``make flat-timing`` (see *Flat timing* in the run records)
 
-The constraints in ``constraints/`` are the sources. They place the port budgets with a procedure of the sign-off command, which finds the register clock pin nearest the mean clock arrival of the built tree. The hand-off copies are written by ``flow/handoff_sdc.tcl`` in a session of one corner each and name that pin, so they can be read without the sign-off command. Use the copy of the corner and mode that you time. The pin differs at every corner, as below for the functional mode, and the copy of another corner counts the budgets from a register that is not the one nearest that corner's mean arrival. The shift copies name other pins again, because the shift mode holds the clock gates' test enables, which changes the registers that the procedure averages.
+The constraints in ``constraints/`` are the sources. They place the port budgets with a procedure of the sign-off command, which finds the register clock pin nearest the mean clock arrival of the built tree. The hand-off copies are written by ``flow/handoff_sdc.tcl`` in a session of one corner each and name that pin, so they can be read without the sign-off command. Use the copy of the corner and mode that you time. The pin differs at every corner, as below, and the copy of another corner counts the budgets from a register that is not the one nearest that corner's mean arrival. The shift copies name the same pins as the functional ones.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Corner
-     - ``bcg_cluster``, functional mode
-     - ``bcg_lane``, functional mode
+     - ``bcg_cluster``
+     - ``bcg_lane``
    * - SS
-     - ``u_noc_tx/g_lane[1].entry_3[22]/CLK``
+     - ``u_noc_rx/pin_data[18]/CLK``
      - ``u_memory/read_b_source[3]/CLK``
    * - TT
-     - ``u_noc_rx/skid_data_0[68]/CLK``
+     - ``u_sequencer/sc_sel[1]/CLK``
      - ``u_control/omega[16]/CLK``
    * - FF
-     - ``u_noc_tx/g_lane[1].entry_3[54]/CLK``
+     - ``u_reduction/u_pair_adder/y[7]/CLK``
      - ``u_spmv/partial[3].sum[17]/CLK``
 
 Outline and pins
@@ -96,7 +96,7 @@ The figures are the view sessions' own (``build/*/views/*.latency``, mean late a
 
 The timing views contain the same relationship as setup and hold arcs referred to the pin, with the derates (see *Timing views* below).
 
-Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (12.4 ps at the worst, *Cluster routing and sign-off run*, fifth run).
+Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (14.3 ps at the worst, at SS, *Release 1.1 run*).
 
 Timing views
 ------------
@@ -220,19 +220,19 @@ Power
      - Value
      - Run
    * - Workload power at TT, with the four lanes
-     - 273.3 mW
-     - *Cluster routing and sign-off run*, fifth run
+     - 273.2 mW
+     - *Release 1.1 run*
    * - Lane workload power at TT
      - 57.3 mW
      - *Lane sign-off run*, fourth run
    * - Static drop, cluster grid
      - 1.65% on VDD, 1.49% on VSS, against 2%
-     - *Cluster routing and sign-off run*, fifth run
+     - *Release 1.1 run*
    * - Static drop, lane grid
      - 0.20% on each rail, against 1%
      - *Lane sign-off run*, fourth run
 
-The cluster's drop was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
+The cluster's drop was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*, on the release 1.0 layout). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
 
 Known limits
 ------------
@@ -240,4 +240,4 @@ Known limits
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
 - The lane's outline is 1.3% under the floorplan's sizing rule, and the routed lane uses 52.3% of its core against the 53% target.
 - Each lane takes its 64-bit slice of the crossbar's ``lane_data`` bus twice, as ``nz_data`` and as ``ld_data``, and never reads ``nz_data[61:43]``. About 64 pins a lane, and the port registers behind them, carry nothing that the other port does not.
-- The cluster holds 3,927 hold buffers, 11.4% of its own 34,469 cells, and each lane 4,840 (9.8%). In the cluster, 2,746 sit on scan links between neighbouring registers and 1,102 between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival (``make hold-buffers``). The timing views contain them as they are.
+- The cluster holds 3,762 hold buffers, 11.0% of its own 34,224 cells, and each lane 4,840 (9.8%). In the cluster, 2,803 sit before scan inputs and 948 between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival (``make hold-buffers``). The timing views contain them as they are.

@@ -8,12 +8,12 @@ The finished cluster with the lanes' layouts merged in (`make images`). Blue: th
 
 ## Release 1.1
 
-Release 1.1 corrects three faults of release 1.0 and re-closes what they moved. Its release run built commit RELCOMMIT from a clean clone with an empty build folder and an empty `HOME`, and ran both sign-off runs with `--release` (*Release 1.1 run*):
+Release 1.1 corrects three faults of release 1.0 and re-closes what they moved. Its release run built commit 9cd5d9d from a clean clone with an empty build folder and an empty `HOME`, and ran both sign-off runs with `--release` (*Release 1.1 run*):
 
     SIGNOFF PASS bcg_lane
     SIGNOFF PASS bcg_cluster
 
-The scan shift, four-state, target, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after RELTIME. The tag `v1.1` marks the commit that adds this note and the record. The tag `v1.0` stays where it was.
+The scan shift, four-state, target, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after 3 h 13 min. The tag `v1.1` marks the commit that adds this note and the record. The tag `v1.0` stays where it was.
 
 What changed since 1.0:
 
@@ -25,9 +25,9 @@ The lane's layout is unchanged since 1.0. The RTL is unchanged since its freeze 
 
 ## Targets and results
 
-All figures are from the release run of commit RELCOMMIT (release 1.1), named in the last column by the check or make target that gave them. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
+All figures are from the release run of commit 9cd5d9d (release 1.1), named in the last column by the check or make target that gave them. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
 
-| Target | Limit | Result | Run, commit RELCOMMIT |
+| Target | Limit | Result | Run, commit 9cd5d9d |
 | --- | --- | --- | --- |
 | Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `workload`, both sign-off runs |
 | Gather latency, farthest bank, no conflicts | at most 8 | 5, and 5 for all 32 lane and bank pairs | bench `workload`; `tests/crossbar` in CI |
@@ -45,8 +45,8 @@ All figures are from the release run of commit RELCOMMIT (release 1.1), named in
 | SLVT share | at most 25% of cells | 0% in both levels | `make targets` |
 | Static IR drop | 1% lane, 2% cluster | lane 0.20%; cluster 1.65% VDD, 1.49% VSS | both sign-off runs |
 | Workload power at TT | reported | lane 57.3 mW; cluster 273.2 mW with its lanes | both sign-off runs |
-| Coverage | 90% lines and branches | COVERAGE | cluster sign-off run |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTS | both sign-off runs; seeds 2 to 4 in *Release 1.1 run* |
+| Coverage | 90% lines and branches | 99.2% lines, 99.3% branches | cluster sign-off run |
+| Mutants | 26 of 30, 14 of 20 in control | cluster 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; seed 4 on the cluster 24 of 30 (fails) | both sign-off runs; seeds 2 to 4 in *Release 1.1 run* |
 | Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops | `make scan-final` |
 | Four-state reset check | no unknown control output | 6 of 6 known | `make xcheck` |
 
@@ -68,7 +68,7 @@ Closed: both levels are signed off with an empty `signoff/pending` in the releas
 
 These are known and not fixed in release 1.1.
 
-- Five mutants of the second draw of release 1.0, and SURVIVORS of the draws at seeds 2 to 4, survive the sign-off benches. They sit in clock-gate reset terms, reset values that a pass overwrites before use, the write-pending mask and one SRAM read role, and none of them changes a value at the cluster's ports in any bench run (*Control and reset survivors of the second mutants draw*, *Release 1.1 run*). None was proved equivalent.
+- The single draw of mutants at seed 4 fails on the cluster, 24 of 30 against 85%, and passes on the lane (27 of 30). Its survivors are listed with their likely causes in *Release 1.1 run*. Seeds 2 and 3 pass on both levels, but five mutants of the second draw of release 1.0 still survive the sign-off benches. They sit in clock-gate reset terms, reset values that a pass overwrites before use, the write-pending mask and one SRAM read role, and none of them changes a value at the cluster's ports in any bench run (*Control and reset survivors of the second mutants draw*, *Release 1.1 run*). None was proved equivalent.
 - A view holds one clock-to-output table a transition and takes the chip's load at the level's last driver. Through the views, hold at the outputs reads up to 18.8 ps better than on the level at SS, and setup at the cluster's `scan_out[8]` to `scan_out[15]` up to 9.7 ps better. Both are within the views check's tolerance, and the integration notes give the margins to keep.
 - The paths from `scan_en` are timed at the 10 ns shift period only. With `scan_en` free at 900 MHz they miss setup by up to 144 ps at SS, so the capture scheme must stay launch-on-capture.
 - Each lane takes the same 64-bit slice of the crossbar's bus twice, as `nz_data` and as `ld_data`, and never reads `nz_data[61:43]`. About 64 pins a lane, and their port registers, carry nothing that the other port does not.
