@@ -6,7 +6,7 @@ openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
 	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
-	xcheck scan-lane scan-final targets flat-timing handoff views-check images hold-buffers signoff
+	xcheck survivors scan-lane scan-final targets flat-timing handoff views-check images hold-buffers signoff
 
 # Content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so
@@ -119,6 +119,10 @@ ci: ci-signoff ci-crossbar ci-lane ci-early-lane ci-early-cluster
 # Own checks
 xcheck:
 	tests/xcheck/run.sh
+
+# Listed mutant survivors, each applied by hand to a copy of the RTL and run through the benches
+survivors:
+	python3 tests/survivors/run_survivors.py --jobs 2
 
 scan-lane: $(lane_dir)/6_place.odb
 	tests/scan/run.sh bcg_lane $<
