@@ -222,6 +222,111 @@ class StreamError(Exception):
     """The host stream cannot be run as written."""
 
 
+# Gather latency probe
+
+class ProbeError(Exception):
+    """A pass whose probe reading the specification leaves open."""
+
+
+class ProbeBranch(Exception):
+    """Two requests meet on a bank whose round-robin pointer is not known yet."""
+
+    def __init__(self, bank):
+        super().__init__(bank)
+        self.bank = bank
+
+
+PROBE_GAPS = LANES + 1
+PROBE_CYCLES = 64
+
+
+def slot_bank(word):
+    column = field(word, 32, 11)
+    return 2 * (column // LANE_ROWS) + (column % 2)
+
+
+def probe_requests(data_beats):
+    """Return, per lane, the (beat, bank) of its valid slots over the beats that can meet its first."""
+    firsts = []
+    for lane in range(LANES):
+        beats = [k for k, (data, _) in enumerate(data_beats) if field(data, 64 * lane + 63, 1)]
+        firsts.append(beats[0] if beats else None)
+    known = [k for k in firsts if k is not None]
+    if not known:
+        return [[] for _ in range(LANES)]
+
+    # A first request waits at most three grants, so later beats past that cannot reach it
+    span = max(known) + LANES + 1
+    if max(known) >= LANES:
+        raise ProbeError(f"a lane's first request is in beat {max(known)}, later than the model follows")
+    requests = []
+    for lane in range(LANES):
+        own = []
+        for k, (data, _) in enumerate(data_beats[:span]):
+            word = field(data, 64 * lane, 64)
+            if field(word, 63, 1):
+                own.append((k, slot_bank(word)))
+        requests.append(own)
+    return requests
+
+
+def probe_run(requests, gaps, pointers):
+    """Return each lane's probe reading for one arrival pattern and known bank pointers."""
+    arrival = [0]
+    for gap in gaps:
+        arrival.append(arrival[-1] + 1 + gap)
+    queues = [[(arrival[k], bank, n == 0) for n, (k, bank) in enumerate(own)] for own in requests]
+    readings = [None] * LANES
+    pointers = dict(pointers)
+    for cycle in range(PROBE_CYCLES):
+        if all(reading is not None or not requests[lane] for lane, reading in enumerate(readings)):
+            return tuple(readings)
+
+        # Grant each bank's oldest requests round-robin after the lane granted last
+        heads = {}
+        for lane, queue in enumerate(queues):
+            if queue and queue[0][0] <= cycle:
+                heads.setdefault(queue[0][1], []).append(lane)
+        for bank, lanes in heads.items():
+            pointer = pointers.get(bank)
+            if pointer is None and len(lanes) > 1:
+                raise ProbeBranch(bank)
+            start = lanes[0] if pointer is None else (pointer + 1) % LANES
+            granted = next(lane for lane in ((start + i) % LANES for i in range(LANES)) if lane in lanes)
+            pointers[bank] = granted
+            came, _, first = queues[granted].pop(0)
+            if first:
+                readings[granted] = GATHER_LATENCY + cycle - came
+    raise ProbeError("first requests not granted within the model's window")
+
+
+def probe_readings(data_beats):
+    """Return each lane's gather latency probe for a pass, None for a lane with no request.
+
+    The specification fixes one grant per bank and cycle, round-robin in lane order, but not a
+    bank's pointer before its first grant of the pass nor the gaps between beats. The reading
+    is taken over every such pointer and every gap up to the longest wait, and is open unless
+    all of them agree.
+    """
+    requests = probe_requests(data_beats)
+    if not any(requests):
+        return [None] * LANES
+    boundaries = max(k for own in requests for k, _ in own)
+    found = set()
+    for pattern in range(PROBE_GAPS ** boundaries):
+        gaps = [(pattern // PROBE_GAPS ** i) % PROBE_GAPS for i in range(boundaries)]
+        pending = [{}]
+        while pending:
+            pointers = pending.pop()
+            try:
+                found.add(probe_run(requests, gaps, pointers))
+            except ProbeBranch as branch:
+                pending.extend({**pointers, branch.bank: lane} for lane in range(LANES))
+        if len(found) > 1:
+            raise ProbeError(f"the probe reading is open: {sorted(found, key=str)[:2]}")
+    return list(found.pop())
+
+
 class Pass:
     """One MATRIX packet read as a pass of the solve."""
 
@@ -233,6 +338,7 @@ class Pass:
         if len(data_beats) != configured_beats:
             self.flags |= 1 << FLAG_MATRIX_LENGTH
         data_beats = data_beats[:configured_beats]
+        self.latencies = probe_readings(data_beats)
 
         # Split slots into lane rows
         self.rows = [[] for _ in range(ROWS)]
@@ -286,6 +392,9 @@ class Cluster:
 
         self.solve = None
         self.pass_cache = {}
+
+        # Latency probes of the four lanes, held from pass to pass
+        self.probes = [0] * LANES
 
     # Packet entry
 
@@ -447,6 +556,9 @@ class Solve:
 
     def take_pass(self, matrix):
         self.passes += 1
+        for lane, reading in enumerate(matrix.latencies):
+            if reading is not None:
+                self.cluster.probes[lane] = reading
         phase = self.phase
         if matrix.malformed:
             self.cluster.flags |= matrix.flags
@@ -599,7 +711,7 @@ class Solve:
             "alpha": self.alpha,
             "omega": self.omega,
             "passes": self.passes,
-            "latency": GATHER_LATENCY,
+            "latency": max(self.cluster.probes),
             "x0_zero": self.x0_zero,
             "trace": self.trace,
         }
