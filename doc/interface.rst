@@ -276,7 +276,7 @@ A MATRIX packet longer than configured feeds only the configured beats to the la
 
 Within a pass, the four slots of a beat go to the four lanes together. The cluster takes a beat only when every lane has room for its slot, so a stall in one lane stalls the stream.
 
-Gather requests from the four lanes meet at the eight banks. Each bank grants one request per cycle, choosing round-robin among the lanes whose oldest request targets it. Each lane's requests are granted in order, and every response returns a fixed number of cycles after its grant, so a bank conflict costs cycles but never changes a result. A preconditioned-vector write from a lane and a gather read of the same bank never meet, because writes happen only in vector phases, when no lane gathers.
+Gather requests from the four lanes meet at the eight banks. Each bank grants one request per cycle, choosing round-robin among the lanes whose oldest request targets it. Round-robin takes the lanes in the order 0, 1, 2, 3, starting with the lane after the one that the bank granted last. Each lane's requests are granted in order, and every response returns a fixed number of cycles after its grant, so a bank conflict costs cycles but never changes a result. A preconditioned-vector write from a lane and a gather read of the same bank never meet, because writes happen only in vector phases, when no lane gathers.
 
 A solve ends with SOLUTION and STATUS in that order, with nothing between them. The output stream carries nothing else.
 
