@@ -186,10 +186,113 @@ def reset_state(system):
     case.packet([(0x0A, True)])
     case.passes(2)
 
+    # Clear each loaded flag with a LOAD of the wrong length, the others loaded, and refuse the
+    # START that follows: b cut after two beats, x0 a header alone, d one beat too long. A MATRIX
+    # behind each refused START is discarded, and would end a solve begun by mistake.
+    short_b = cluster.load_packet(cluster.VECTOR_B, system.b)[:3]
+    short_b[-1] = (short_b[-1][0], True)
+    case.load(cluster.VECTOR_B, system.b)
+    case.packet(short_b)
+    case.start()
+    case.send()
+
+    case.load(cluster.VECTOR_B, system.b)
+    case.config(False, LIMIT, 0, fp32.from_float(1e-30), fp32.from_float(1e-30))
+    case.load(cluster.VECTOR_X0, system.x0)
+    case.packet([(cluster.LOAD | (cluster.VECTOR_X0 << 8), True)])
+    case.start()
+    case.send()
+
+    long_d = cluster.load_packet(cluster.VECTOR_D, system.d)
+    long_d[-1] = (long_d[-1][0], False)
+    long_d.append((long_d[1][0], True))
+    case.load(cluster.VECTOR_X0, system.x0)
+    case.packet(long_d)
+    case.start()
+    case.send()
+
+    # End a solve on an SPMV2 pass whose tlast comes one beat early, so its (t,s) and (t,t)
+    # leave the reduction after the stop
+    early = list(system.packet[:-1])
+    early[-1] = (early[-1][0], True)
+    case.load(cluster.VECTOR_D, system.d)
+    case.config(True, LIMIT, 0, fp32.from_float(1e-30), fp32.from_float(1e-30))
+    case.start()
+    case.send()
+    case.packet(early)
+
     case.run()
     make_cases.expect(case, 0, cluster.START_REFUSED, 0, 0, 0)
     make_cases.expect(case, 1, cluster.START_REFUSED, 0, 0, 0)
     make_cases.expect(case, 2, cluster.ITERATION_LIMIT, 1, 2, 1 << cluster.FLAG_UNKNOWN_TYPE)
+    for index in (3, 4, 5):
+        make_cases.expect(case, index, cluster.START_REFUSED, 0, 0, 1 << cluster.FLAG_WRONG_LENGTH)
+    make_cases.expect(case, 6, cluster.MALFORMED_PASS, 0, 2)
+    return case
+
+
+def zero_diagonal(seed=31):
+    """Return a diagonal system of zeros with d = 1, so that (r^,v) is zero in every SPMV1 pass.
+
+    Each lane gathers from its own two banks, so a pass takes 512 beats without conflicts.
+    """
+    rng = random.Random(seed)
+    rows = [[(cluster.POSITIVE_ZERO, row)] for row in range(systems.ROWS)]
+    b = systems.random_vector(rng, -1.0, 1.0)
+    return systems.System(f"zero_diagonal{seed}", rows, b, [0] * systems.ROWS, [systems.ONE] * systems.ROWS)
+
+
+def clearable(value, bit):
+    # Clearing the bit must leave a normal number, or the comparison would see a zero
+    if bit == 31:
+        return True
+    if not value >> bit & 1:
+        return False
+    return (value & ~(1 << bit)) >> 23 & 0xFF != 0
+
+
+def scaled(vector, power):
+    return [value if fp32.is_zero(value) else value + (power << 23) for value in vector]
+
+
+def tolerance_bits(system):
+    """Stop one solve for each bit of the tolerance, the tolerance being (r,r) with that bit cleared.
+
+    With x0 zero, the first (r,r) is (b,b), and the zero matrix stops the solve on alpha right
+    after that test, so a convergence test that misses the one bit shows as cause 1 for 4. Bit 31
+    stands for a negative tolerance. The height of the random entries of b moves the fraction of
+    (b,b), and scaling b by 2**power moves its exponent by 2*power.
+    """
+    rng = random.Random(11)
+    probes = []
+    for bit in range(32):
+        for attempt in range(64):
+            height = rng.uniform(0.5, 1.0)
+            base = systems.random_vector(rng, -height, height)
+            power = rng.randrange(-8, 6) if bit < 23 else range(-8, 6)[attempt % 14]
+            b = scaled(base, power)
+            rr = cluster.dot(b, b)
+            if clearable(rr, bit):
+                break
+        else:
+            raise SystemExit(f"tolerance_bits: no right-hand side sets bit {bit} of (b,b)")
+        tolerance = rr | 0x80000000 if bit == 31 else rr & ~(1 << bit)
+        probes.append((bit, b, rr, tolerance))
+
+    # Send each solve's pass and then the next solve's packets without waiting for STATUS
+    case = ControlCase("tolerance_bits", system)
+    case.load(cluster.VECTOR_D, system.d)
+    for _, b, _, tolerance in probes:
+        case.config(True, LIMIT, tolerance, fp32.from_float(1e-30), fp32.from_float(1e-30))
+        case.load(cluster.VECTOR_B, b)
+        case.start()
+        case.passes(1)
+    case.run()
+    for index, (bit, _, rr, tolerance) in enumerate(probes):
+        make_cases.expect(case, index, cluster.ALPHA_BREAKDOWN, 0, 1, 0)
+        if case.model.solves[index]["residual"] != rr:
+            raise SystemExit(f"tolerance_bits: solve {index} tested {case.model.solves[index]['residual']:08x}")
+        print(f"  solve {index}: (r,r) {rr:08x}, tolerance {tolerance:08x}, bit {bit}")
     return case
 
 
@@ -197,9 +300,9 @@ def main():
     began = time.time()
     system = shared_start()
     check_shared_start(system)
-    for builder in (thresholds, reset_state):
+    for builder, case_system in ((thresholds, system), (reset_state, system), (tolerance_bits, zero_diagonal())):
         started = time.time()
-        case = builder(system)
+        case = builder(case_system)
         case.write()
         case.report(time.time() - started)
     print(f"wrote cases to {os.path.relpath(CASES, os.getcwd())} in {time.time() - began:.0f} s")
