@@ -496,10 +496,93 @@ def divide_overflow():
     return case
 
 
+def sticky_sweep():
+    # Stop after one iteration with omega taken as zero, so x keeps x0 + alpha * ph
+    system = systems.sticky_sweep()
+    case = Case("sticky_sweep", system)
+    case.solve(False, 4, 0)
+    case.run()
+    expect(case, 0, cluster.OMEGA_BREAKDOWN, 1, 3)
+    if case.model.solves[0]["trace"][0]["alpha"] != system.alpha:
+        raise SystemExit("sticky_sweep: alpha moved when the probes' x0 were chosen")
+    unreached = ", ".join(str(leading) for leading in system.missing)
+    print(f"sticky_sweep: {len(system.probes)} pairs of leading-zero count and sticky bit, "
+          f"none just under the round bit at leading-zero counts {unreached}")
+    return case
+
+
+def top_binade():
+    # One pass from x0 = 0, which stops on the zero (r^,v) before S
+    system = systems.top_binade()
+    case = Case("top_binade", system)
+    case.solve(True, 1, 0)
+    case.run()
+    expect(case, 0, cluster.ALPHA_BREAKDOWN, 0, 1)
+    rv = case.model.solves[0]["trace"][0]["rv"]
+    if not fp32.is_zero(rv):
+        raise SystemExit(f"top_binade: (r^,v) is {rv:08x}, not zero")
+    return case
+
+
+class OtherRounding:
+    """fp32 with one product rounded the other way, to show that a tie reaches the output."""
+
+    def __init__(self, a, b):
+        self.operands = (a, b)
+
+    def __getattr__(self, name):
+        return getattr(fp32, name)
+
+    def mul(self, a, b):
+        result = fp32.mul(a, b)
+        if (a, b) != self.operands:
+            return result
+        return result - 1 if systems.product_tie(a, b) else result + 1
+
+
+def scalar_ties():
+    # One solve of two iterations for each tie, d loaded once
+    system = systems.scalar_ties()
+    case = Case("scalar_ties", system)
+    case.config(True, 2, 0)
+    case.load(cluster.VECTOR_D, system.d)
+    for b in system.solve_b:
+        case.load(cluster.VECTOR_B, b)
+        case.start()
+        case.stream()
+    case.run()
+
+    # Stop unless each first rho * omega is the planned tie and its other rounding reaches the output
+    for index, (rho, c, alpha, omega) in enumerate(system.draws):
+        expect(case, index, cluster.ITERATION_LIMIT, 2, 4)
+        entry = case.model.solves[index]["trace"][0]
+        if (entry["rr"], entry["rho"], entry["alpha"], entry["omega"]) != (rho, c, alpha, omega):
+            raise SystemExit(f"scalar_ties: solve {index} did not form beta from the planned rho, c, alpha and omega")
+        single = Case("scalar_tie_check", system)
+        single.config(True, 2, 0)
+        single.load(cluster.VECTOR_D, system.d)
+        single.load(cluster.VECTOR_B, system.solve_b[index])
+        single.start()
+        single.stream()
+        single.run()
+        cluster.fp32 = OtherRounding(rho, omega)
+        try:
+            other = Case("scalar_tie_check", system)
+            other.lines = single.lines
+            other.run()
+        finally:
+            cluster.fp32 = fp32
+        if other.model.outputs == single.model.outputs:
+            raise SystemExit(f"scalar_ties: the other rounding of solve {index} does not reach the output")
+    print(f"scalar_ties: {len(system.draws)} ties of rho * omega expose {len(system.exposed)} of "
+          f"{system.faults} partial-product faults of the scalar multiplier")
+    return case
+
+
 def main():
     builders = [workload, conflicts, alpha_breakdown, half_step, limits, rho_cases, omega_breakdown, nan_omega,
                 iteration_limit, converge_first, converge_at_start, two_solves, packet_errors, special_values,
-                infinite_entries, fp_edges, divide_overflow]
+                infinite_entries, fp_edges, divide_overflow, top_binade, sticky_sweep, scalar_ties]
     began = time.time()
     for builder in builders:
         started = time.time()

@@ -1,5 +1,6 @@
 """Test systems"""
 
+import math
 import random
 
 from model import cluster
@@ -1169,3 +1170,450 @@ def overflow_d(system, value):
     for lane in range(LANES):
         d[lane * LANE_ROWS + OVERFLOW_ROW] = value
     return d
+
+
+# Ties of the scalar multiplier
+
+TIE_ROWS = 16
+BOOTH_DIGITS = 13
+
+
+def product_tie(a, b):
+    """Return the kept lowest bit of mul(a, b) where the exact product is a tie, else None."""
+    product = split(a)[1] * split(b)[1]
+    round_bit = 23 if product >= 1 << 47 else 22
+    if product % (1 << (round_bit + 1)) != 1 << round_bit:
+        return None
+    return (product >> (round_bit + 1)) & 1
+
+
+def square_terms(value):
+    """Return powers of two whose squares sum exactly to value, one or two for each set bit."""
+    sign, significand, power = split(value)
+    if sign:
+        raise ValueError("a sum of squares is not negative")
+    terms = []
+    for bit in range(24):
+        if not significand >> bit & 1:
+            continue
+        exponent = power + bit
+        if exponent % 2 == 0:
+            terms.append(power_of_two(exponent // 2))
+        else:
+            terms += [power_of_two((exponent - 1) // 2)] * 2
+    return terms
+
+
+def omega_step(rho, b, d):
+    """Return (alpha, s, d * s) of the first iteration for the tie row of a scalar_ties solve."""
+    v = fp32.mul(d, b)
+    alpha = fp32.div(rho, fp32.mul(b, v))
+    s = fp32.fma(fp32.neg(alpha), v, b)
+    return alpha, s, fp32.mul(d, s)
+
+
+def omega_tie(rho, rng):
+    """Return (b, d, c, alpha, omega) so that rho * omega is a tie, or None for this draw.
+
+    The tie row has A = 1 and b, and the other rows sum c = rho - b*b in (r,r), so rho is exact.
+    d is chosen so that d * s is a power of two. Then (t,s) / (t,t) is s scaled exactly, omega
+    * t cancels s to +0 in R, and rho_new equals c, so beta is mul(c, alpha) / mul(rho, omega).
+    The tie is kept only where its other rounding changes the second alpha, which STATUS reports.
+    """
+    _, _, power = split(rho)
+    floor = power_of_two(power + 23)
+    b = fp32.from_float(rng.uniform(math.sqrt(fp32.to_float(floor)), math.sqrt(fp32.to_float(rho))))
+    square = fp32.mul(b, b)
+    if not fp32.less_equal(floor, square) or square == rho:
+        return None
+    c = fp32.fma(MINUS_ONE, square, rho)
+    if fp32.add(square, c) != rho:
+        return None
+
+    # Scale d to the inverse of s, which d moves by rounding only
+    d = ONE
+    for _ in range(3):
+        _, s, scaled = omega_step(rho, b, d)
+        if split(scaled)[1] == 1 << 23:
+            break
+        d = fp32.from_float(1.0 / abs(fp32.to_float(s)))
+    alpha, s, scaled = omega_step(rho, b, d)
+    if split(scaled)[1] != 1 << 23:
+        return None
+    omega = fp32.div(fp32.mul(scaled, s), fp32.mul(scaled, scaled))
+    kept = product_tie(rho, omega)
+    if kept is None:
+        return None
+
+    # Follow beta and p into the second alpha with either rounding of the tie
+    numerator = fp32.mul(c, alpha)
+    denominator = fp32.mul(rho, omega)
+    u = fp32.fma(fp32.neg(omega), fp32.mul(d, b), b)
+    reported = []
+    for value in (denominator, denominator - 1 if kept else denominator + 1):
+        p = fp32.mul(fp32.div(numerator, value), u)
+        reported.append(fp32.div(c, fp32.mul(b, fp32.mul(d, p))))
+    if reported[0] == reported[1]:
+        return None
+    return b, d, c, alpha, omega
+
+
+def booth_rows(a, b):
+    """Return fp_fma's thirteen partial-product rows of a * b as integers, with the digits' signs."""
+    significand_a = split(a)[1] or (1 << 23)
+    bits = ((1 << 23) | (b & 0x7FFFFF)) << 1
+    ones = (1 << 26) - 1
+    rows = []
+    negative = []
+    for digit in range(BOOTH_DIGITS):
+        window = (bits >> (2 * digit)) & 7
+        one = (window ^ (window >> 1)) & 1
+        two = window in (3, 4)
+        magnitude = (significand_a if one else 0) | ((significand_a << 1) if two else 0)
+        rows.append(magnitude ^ (ones if window >> 2 else 0))
+        negative.append(window >> 2)
+    return rows, negative
+
+
+def placed_rows(rows, negative):
+    """Return the thirteen 75-bit rows that fp_fma sums, as the RTL places them."""
+    low = (1 << 25) - 1
+    placed = [(rows[0] & low) | (negative[0] << 25) | (negative[0] << 26) | ((1 - negative[0]) << 27) | (1 << 28)]
+    for k in range(1, 12):
+        row = (negative[k - 1] << (2 * k - 2)) | ((rows[k] & low) << (2 * k)) | ((1 - negative[k]) << (2 * k + 25))
+        if 1 < k < 11:
+            row |= 1 << (2 * k + 26)
+        elif k == 11:
+            row |= ((1 << 27) - 1) << 48
+        placed.append(row)
+    placed.append((negative[11] << 22) | ((rows[12] & ((1 << 24) - 1)) << 24))
+    return placed
+
+
+def rounded_product(total):
+    """Return the 24-bit significand and position of total rounded to nearest even."""
+    total %= 1 << 75
+    shift = max(total.bit_length() - 24, 0)
+    kept = total >> shift
+    if shift:
+        half = 1 << (shift - 1)
+        rest = total & ((1 << shift) - 1)
+        if rest > half or (rest == half and kept & 1):
+            kept += 1
+    return kept, shift
+
+
+def booth_faults(a, b):
+    """Return the partial-product bits that, stuck at 0 or 1 on their way into the first carry-save level,
+    change the rounded mul(a, b).
+
+    A fault is (digit, bit, value, use), where use 0 is the sum and uses 1 and 2 are the two carry
+    terms that read the bit. Row 12 enters the second level, beside the sums and carries of rows 9 to 11.
+    """
+    rows, negative = booth_rows(a, b)
+    placed = placed_rows(rows, negative)
+    expected = rounded_product(sum(placed))
+    groups = [(0, 1, 2), (3, 4, 5), (6, 7, 8), (9, 10, 11)]
+    level1 = {}
+    for number, (x, z, w) in enumerate(groups):
+        level1[number] = (placed[x] ^ placed[z] ^ placed[w],
+                          ((placed[x] & placed[z]) | (placed[x] & placed[w]) | (placed[z] & placed[w])) << 1)
+    inputs = {}
+    for number, group in enumerate(groups):
+        for member in group:
+            inputs[member] = [placed[other] for other in group if other != member]
+    inputs[12] = list(level1[3])
+    found = set()
+    width = {12: 24}
+    for digit in range(BOOTH_DIGITS):
+        offset = 24 if digit == 12 else 2 * digit
+        for bit in range(width.get(digit, 25)):
+            position = offset + bit
+            original = (placed[digit] >> position) & 1
+            first, second = ((value >> position) & 1 for value in inputs[digit])
+            for value in (0, 1):
+                if value == original:
+                    continue
+                changes = [(first ^ second ^ value) - (first ^ second ^ original)]
+                changes.append(2 * ((first & value) - (first & original)))
+                changes.append(2 * ((second & value) - (second & original)))
+                for use, change in enumerate(changes):
+                    if change and rounded_product(sum(placed) + change * (1 << position)) != expected:
+                        found.add((digit, bit, value, use))
+    return found
+
+
+def scalar_ties(seed=18, solves=6, pool=120):
+    """Return a system whose solves make mul(rho, omega) of their first beta an exact tie.
+
+    Lane 0's first TIE_ROWS rows have A = 1, and solve n gives b only to its tie row n and to
+    the rows whose squares make up c. Every other row has one zero entry. The draws are chosen
+    from a pool so that together they expose the most partial-product bits of the scalar
+    multiplier, each stuck at either value on its way into the carry-save tree.
+    """
+    rng = random.Random(seed)
+    candidates = []
+    while len(candidates) < pool:
+        rho = pack(0, rng.choice([3, 5, 7, 9, 11, 13, 15]), rng.randrange(-6, 6))
+        found = omega_tie(rho, rng)
+        if found is not None:
+            candidates.append((rho,) + found + (booth_faults(rho, found[4]),))
+
+    # Pick the draws that add the most exposed faults
+    exposed = set()
+    chosen = []
+    for _ in range(solves):
+        best = max(candidates, key=lambda candidate: len(candidate[6] - exposed))
+        chosen.append(best)
+        candidates.remove(best)
+        exposed |= best[6]
+
+    rows = [[(0, row)] for row in range(ROWS)]
+    d = [ONE] * ROWS
+    for index in range(TIE_ROWS):
+        rows[index] = [(ONE, index)]
+    vectors = []
+    for number, (_, b_value, d_value, c, _, _, _) in enumerate(chosen):
+        row = number % TIE_ROWS
+        d[row] = d_value
+        b = [0] * ROWS
+        b[row] = b_value
+        for offset, term in enumerate(square_terms(c)):
+            b[LANE_ROWS + 7 * offset] = term
+        vectors.append(b)
+    system = System("scalar_ties", rows, [0] * ROWS, [0] * ROWS, d)
+    system.solve_b = vectors
+    system.draws = [(rho, c, alpha, omega) for rho, _, _, c, alpha, omega, _ in chosen]
+    system.exposed = exposed
+    system.faults = 2 * 3 * (12 * 25 + 24)
+    return system
+
+
+# Sticky bits of the SpMV multiply-add
+
+def sticky_operands(top, sticky, factors, rng):
+    """Return (addend, value, factor index, rounded) so that fma(value, factor, addend) rounds up on one sticky bit.
+
+    The exact sum has its leading one at window bit top (counted from the product's lowest bit, as
+    window_top does), the round bit set, the lowest kept bit clear and, below the round bit, only
+    bit sticky set. Without that bit the sum is a tie that stays even, so a lost sticky bit rounds
+    it down. Return None where no draw fits the columns' factors.
+    """
+    low = top - 23
+    for _ in range(400):
+        kept = (rng.getrandbits(23) | (1 << 23)) & ~1
+        if kept > (1 << 24) - 4:
+            continue
+        target = (kept << low) | (1 << (low - 1)) | (1 << sticky)
+        negative_sum = rng.randrange(2)
+        index = rng.randrange(len(factors))
+        factor_significand = split(factors[index])[1]
+        product_sign = rng.randrange(2)
+
+        # Match the product to the low bits of the sum, which the addend cannot reach
+        width = max(low, 24)
+        signed = target if product_sign == negative_sum else -target
+        zeros = (factor_significand & -factor_significand).bit_length() - 1
+        if signed % (1 << min(zeros, width)):
+            continue
+        step = width - zeros
+        if step <= 0:
+            significand = rng.randrange(1 << 23, 1 << 24)
+        else:
+            odd = factor_significand >> zeros
+            residue = ((signed >> zeros) * pow(odd, -1, 1 << step)) % (1 << step)
+            if step < 24:
+                first = -(-((1 << 23) - residue) // (1 << step))
+                last = ((1 << 24) - 1 - residue) // (1 << step)
+                if first > last:
+                    continue
+                significand = residue + (1 << step) * rng.randint(first, last)
+            else:
+                significand = residue
+        if not (1 << 23) <= significand < (1 << 24):
+            continue
+        product = significand * factor_significand
+        addend = target - (product if product_sign == negative_sum else -product)
+        if addend == 0 or addend.bit_length() - ((addend & -addend).bit_length() - 1) > 24:
+            continue
+
+        # Place the sum near 1 so that every operand is normal
+        unit = rng.randint(-30, 10) - top
+        factor = factors[index]
+        sign = product_sign ^ split(factor)[0]
+        addend_sign = negative_sum if addend > 0 else 1 - negative_sum
+        try:
+            value = pack(sign, significand, unit - split(factor)[2])
+            addend_value = pack(addend_sign, abs(addend), unit)
+            rounded = pack(negative_sum, kept + 1, unit + low)
+        except ValueError:
+            continue
+        if fp32.fma(value, factor, addend_value) != rounded or window_top(value, factor, addend_value) != top:
+            continue
+        if biased_exponent(value) + biased_exponent(factor) - biased_exponent(addend_value) - 100 < 0:
+            continue
+        return addend_value, value, index, rounded
+    return None
+
+
+STICKY_EXTRA = 2
+
+
+def sticky_sweep(seed=19):
+    """Return a system whose SpMV multiply-adds round up on a single sticky bit, every lane alike.
+
+    The layout follows fp_edges: body rows carry x0 = 1, -1 and odd factors, lane 1's coupling row
+    makes omega zero, so x keeps x0 + alpha * ph, and each probe row's x0 cancels the high part of
+    alpha * ph, so every bit of its row sum shows in the solution. Each probe row holds one
+    multiply-add in partial sum 0 whose addend comes from the row's first entry. For every
+    leading-zero count from 0 to 48, the only bit below the round bit is the one just under it,
+    the lowest bit that a draw reaches, and STICKY_EXTRA random bits. Leading-zero counts whose
+    bit just under the round bit no draw reaches are listed in system.missing.
+    """
+    rng = random.Random(seed)
+    factors = [pack(0, rng.randrange(1 << 23, 1 << 24) | 1, -23) for _ in FACTOR_ROWS]
+
+    # Give the other body rows factors with 1 to 21 trailing zeros, for sticky bits far below the sum
+    spaced_rows = [TINY_ROW, TINY_ODD_ROW, INFINITE_ROW, HUGE_ROW] + list(range(15, BODY_ROWS))
+    spaced = [pack(0, (rng.randrange(1 << (22 - zeros), 1 << (23 - zeros)) * 2 + 1) << zeros, -23)
+              for zeros in range(1, len(spaced_rows) + 1)]
+    special_x0 = {ONE_ROW: ONE, MINUS_ONE_ROW: MINUS_ONE, UNIT_ROW: 0}
+    special_x0.update(zip(FACTOR_ROWS, factors))
+    special_x0.update(zip(spaced_rows, spaced))
+    plain = list(range(15, BODY_ROWS))
+    body_rows, body_b, body_x0, body_d = body(rng, special_x0, plain)
+    column_factors = [ONE] + factors + spaced
+
+    rows = [None] * ROWS
+    b = [0] * ROWS
+    x0 = [0] * ROWS
+    d = [ONE] * ROWS
+    amplified = []
+    for row, entries in body_rows.items():
+        rows[row] = entries
+        b[row] = body_b[row]
+        x0[row] = body_x0[row]
+        d[row] = body_d[row]
+
+    missing = set()
+    probes = set()
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+        one = base + ONE_ROW
+        factor_columns = [one] + [base + index for index in FACTOR_ROWS + spaced_rows]
+        free = iter(range(BODY_ROWS, LANE_ROWS))
+        for leading in range(49):
+            top = 73 - leading
+            highest = top - 25
+
+            # Take the bit just below the round bit, the lowest bit that a draw reaches and two others
+            found = {}
+            operands = sticky_operands(top, highest, column_factors, rng)
+            if operands is None:
+                missing.add(leading)
+            else:
+                found[highest] = operands
+            for sticky in range(highest):
+                operands = sticky_operands(top, sticky, column_factors, rng)
+                if operands is not None:
+                    found[sticky] = operands
+                    break
+            others = [sticky for sticky in range(highest) if sticky not in found]
+            for sticky in rng.sample(others, min(STICKY_EXTRA, len(others))):
+                operands = sticky_operands(top, sticky, column_factors, rng)
+                if operands is not None:
+                    found[sticky] = operands
+            for sticky, (addend, value, index, _) in sorted(found.items()):
+                row = base + next(free)
+                rows[row] = [(addend, one)] + [(NEGATIVE_ZERO, one)] * 7 + [(value, factor_columns[index])]
+                b[row] = NEGATIVE_ZERO
+                amplified.append(row)
+                probes.add((leading, sticky))
+
+        # Fill the rest with diagonal rows, lane 1's last row overflowing (t,t)
+        for index in free:
+            row = base + index
+            diagonal = fp32.from_float(rng.uniform(2.0, 3.0))
+            rows[row] = [(diagonal, row)]
+            d[row] = inverse(diagonal)
+            b[row] = fp32.from_float(rng.uniform(-1.0, 1.0))
+        if lane == 1:
+            row = base + LANE_ROWS - 1
+            rows[row] = [(fp32.from_float(1e25), base + UNIT_ROW)]
+            d[row] = ONE
+            b[row] = 0
+    b[LANE_ROWS + UNIT_ROW] = ONE
+
+    # Cancel the high part of alpha * ph on the probe rows
+    system = System("sticky_sweep", rows, b, x0, d)
+    alpha = first_alpha(system)
+    for row in amplified:
+        v = cluster.row_sum(rows[row], x0)
+        ph = fp32.mul(d[row], fp32.fma(MINUS_ONE, v, b[row]))
+        x0[row] = amplifier(alpha, ph)
+    system = System("sticky_sweep", rows, b, x0, d)
+    system.alpha = alpha
+    system.probes = sorted(probes)
+    system.missing = sorted(missing)
+    return system
+
+
+# Addends next to the top of the exponent range
+
+def top_binade(seed=20):
+    """Return a system of one SpMV pass whose multiply-adds take addends with exponents one bit off 255.
+
+    Every lane's source row has x0 zero, b = 1 and d = 1, so its p^ is 1, and one zero entry. In
+    the SpMV probes, partial sum 0 takes an addend whose biased exponent differs from 255 in one
+    bit (254 is the top binade), either fraction and sign, then a product that keeps it, moves it
+    or cancels it exactly, and partial sum 1 takes the negated result, so the row sum is zero.
+    In the accumulator probes, rows e and e + 16 of one parity carry X and -X, so the
+    accumulator of (r^,v) on that row's pipe takes X as its addend and returns to zero. Every
+    term of (r^,v) is then zero and the solve stops on a zero (r^,v), while an addend read as
+    infinite or NaN makes (r^,v), and with it the reported alpha, infinite or NaN.
+    """
+    rng = random.Random(seed)
+    exponents = [0xFF ^ (1 << bit) for bit in range(8)]
+    rows = [[(0, row)] for row in range(ROWS)]
+    b = [0] * ROWS
+    d = [ONE] * ROWS
+
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+        source = base + ONE_ROW
+        b[source] = ONE
+        free = iter(range(1, LANE_ROWS))
+
+        # Multiply-adds of the SpMV pipe
+        for exponent in exponents:
+            for fraction in (0, rng.getrandbits(23) | 1):
+                for sign in (0, 1):
+                    addend = (sign << 31) | (exponent << 23) | fraction
+                    for kind in ("small", "near", "cancel"):
+                        if kind == "small":
+                            product = pack(rng.randrange(2), rng.getrandbits(24) | (1 << 23), exponent - 180)
+                        elif kind == "near":
+                            product = (addend ^ fp32.SIGN_BIT) - rng.randrange(1, 1 << 20)
+                        else:
+                            product = addend ^ fp32.SIGN_BIT
+                        result = fp32.fma(product, ONE, addend)
+                        if not fp32.is_finite(result):
+                            raise ValueError(f"top binade probe {addend:08x} + {product:08x} overflows")
+                        row = base + next(free)
+                        rows[row] = ([(addend, source), (fp32.neg(result), source)]
+                                     + [(NEGATIVE_ZERO, source)] * 6 + [(product, source)])
+                        b[row] = ONE
+
+        # Accumulators of (r^,v) on both pipes
+        first = next(free)
+        while first % 32:
+            first = next(free)
+        for parity in (0, 1):
+            for step, exponent in enumerate(exponents):
+                value = pack(step % 2, rng.getrandbits(24) | (1 << 23), exponent - 150)
+                row = base + first + parity + 32 * step
+                rows[row] = [(value, source)]
+                rows[row + 16] = [(fp32.neg(value), source)]
+                b[row] = ONE
+                b[row + 16] = ONE
+    return System("top_binade", rows, b, [0] * ROWS, d)
