@@ -524,6 +524,24 @@ def top_binade():
     return case
 
 
+def infinite_addends():
+    # One pass a lane, each stopping on the NaN alpha that its +inf addend gives
+    system = systems.infinite_addends()
+    case = Case("infinite_addends", system)
+    case.config(True, 1, 0)
+    for d in system.d_values:
+        case.load(cluster.VECTOR_B, system.b)
+        case.load(cluster.VECTOR_D, d)
+        case.start()
+        case.stream()
+    case.run()
+    for index in range(systems.LANES):
+        expect(case, index, cluster.ALPHA_BREAKDOWN, 0, 1)
+        if case.model.solves[index]["alpha"] != fp32.QUIET_NAN:
+            raise SystemExit(f"infinite_addends: solve {index} has alpha {case.model.solves[index]['alpha']:08x}")
+    return case
+
+
 class OtherRounding:
     """fp32 with one product rounded the other way, to show that a tie reaches the output."""
 
@@ -582,7 +600,8 @@ def scalar_ties():
 def main():
     builders = [workload, conflicts, alpha_breakdown, half_step, limits, rho_cases, omega_breakdown, nan_omega,
                 iteration_limit, converge_first, converge_at_start, two_solves, packet_errors, special_values,
-                infinite_entries, fp_edges, divide_overflow, top_binade, sticky_sweep, scalar_ties]
+                infinite_entries, fp_edges, divide_overflow, top_binade, infinite_addends, sticky_sweep,
+                scalar_ties]
     began = time.time()
     for builder in builders:
         started = time.time()

@@ -1617,3 +1617,31 @@ def top_binade(seed=20):
                 b[row] = ONE
                 b[row + 16] = ONE
     return System("top_binade", rows, b, [0] * ROWS, d)
+
+
+def infinite_addends():
+    """Return a system whose row 1 of each lane takes +inf as the SpMV addend against a -inf product.
+
+    Row 0 of every lane is the source, with b = 1 and an entry that reads the zero p^ of row 2.
+    Row 1 gathers the source twice, 1 * p^ into partial sum 0 and -1 * p^ onto it eight entries
+    later, its fillers reading row 2. With d = +inf on one lane's source, that lane's p^ is +inf,
+    its row 1 sums +inf and -inf in the multiply-add to a NaN, and (r^,v) with it, while the
+    other lanes stay finite. system.d_values gives the d of each solve, one lane at a time.
+    """
+    rows = [[(0, row)] for row in range(ROWS)]
+    b = [0] * ROWS
+    for lane in range(LANES):
+        base = lane * LANE_ROWS
+        source = base + ONE_ROW
+        zero = base + 2
+        rows[source] = [(0, zero)]
+        b[source] = ONE
+        rows[base + 1] = [(ONE, source)] + [(NEGATIVE_ZERO, zero)] * 7 + [(MINUS_ONE, source)]
+        b[base + 1] = ONE
+    system = System("infinite_addends", rows, b, [0] * ROWS, [ONE] * ROWS)
+    system.d_values = []
+    for lane in range(LANES):
+        d = [ONE] * ROWS
+        d[lane * LANE_ROWS + ONE_ROW] = INFINITY
+        system.d_values.append(d)
+    return system
