@@ -131,39 +131,141 @@ def ulp_below(value):
     return (value & 0x7FFFFFFF) - 1
 
 
+def spread_diagonal(seed=31):
+    """Return a diagonal system with entries from 0.1 to 4, d = 1 and one entry a row.
+
+    Each lane gathers from its own two banks, so a pass takes 512 beats without conflicts.
+    """
+    rng = random.Random(seed)
+    rows = [[(fp32.from_float(rng.uniform(0.1, 4.0)), row)] for row in range(systems.ROWS)]
+    b = systems.random_vector(rng, -1.0, 1.0)
+    return systems.System(f"spread_diagonal{seed}", rows, b, [0] * systems.ROWS, [systems.ONE] * systems.ROWS)
+
+
+def first_iteration(system, b):
+    case = make_cases.Case("probe", system)
+    case.config(True, LIMIT, 0)
+    case.load(cluster.VECTOR_B, b)
+    case.load(cluster.VECTOR_D, system.d)
+    case.start()
+    case.stream()
+    case.run()
+    return case.model.solves[-1]["trace"][0]
+
+
+def band_vector(system, rng, low, high):
+    """Return b with random entries on the rows whose diagonal lies in [low, high), zero elsewhere."""
+    b = []
+    for row in system.rows:
+        diagonal = fp32.to_float(row[0][0])
+        if low <= diagonal < high:
+            b.append(fp32.from_float(rng.uniform(-1.0, 1.0)))
+        else:
+            b.append(cluster.POSITIVE_ZERO)
+    return b
+
+
+def scaled(vector, power):
+    return [value if fp32.is_zero(value) else value + (power << 23) for value in vector]
+
+
+def clearable(value, bit):
+    # Clearing the bit must leave a normal number, or the comparison would see a zero
+    if bit == 31:
+        return True
+    if not value >> bit & 1:
+        return False
+    return (value & ~(1 << bit)) >> 23 & 0xFF != 0
+
+
+def below_by_one_bit(value, bit):
+    """Return a limit that differs from abs(value) in the one bit, on the side that the test rejects."""
+    magnitude = value & 0x7FFFFFFF
+    if bit == 31:
+        return magnitude | 0x80000000
+    return magnitude & ~(1 << bit)
+
+
+def single_bit_probes(system):
+    """Return 32 right-hand sides, the one for bit n setting bit n of its closing (r,r), rho and omega.
+
+    The band of the diagonal that b covers moves omega between 1/4 and 10 (every third band starts
+    at the smallest entries, because only those give an omega of 4 or more), and scaling b by
+    2**power moves the exponents of (r,r) and rho by 2*power and leaves their fractions and omega
+    as they are.
+    """
+    rng = random.Random(7)
+    chosen = {}
+    for attempt in range(400):
+        low = rng.uniform(0.1, 3.5) if attempt % 3 else 0.1
+        base = band_vector(system, rng, low, low + rng.uniform(0.1, 1.5))
+        trace = first_iteration(system, base)
+        for bit in range(32):
+            if bit in chosen:
+                continue
+            for power in range(-8, 12):
+                shift = (2 * power) << 23
+                values = (trace["close_rr"] + shift, (trace["rho"] & 0x7FFFFFFF) + shift, trace["omega"])
+                if all(clearable(value, bit) for value in values):
+                    chosen[bit] = scaled(base, power)
+                    break
+        if len(chosen) == 32:
+            break
+    else:
+        raise SystemExit(f"thresholds: no right-hand side sets bits {sorted(set(range(32)) - set(chosen))}")
+    print(f"  single-bit probes: {attempt + 1} right-hand sides tried", flush=True)
+
+    # Check the scaled solves in the model
+    probes = []
+    for bit in range(32):
+        trace = first_iteration(system, chosen[bit])
+        if not all(clearable(trace[key], bit) for key in ("close_rr", "rho", "omega")):
+            raise SystemExit(f"thresholds: scaling moved the probe of bit {bit}")
+        probes.append((chosen[bit], trace, bit))
+    return probes
+
+
 def thresholds(system):
     # Take (r,r), rho and omega of the first iteration from a solve without limits
-    trace = make_cases.probe(system, True, LIMIT)[0]
+    trace = first_iteration(system, system.b)
     rr = trace["rr"]
+    close_rr = trace["close_rr"]
     rho = trace["rho"]
     omega = trace["omega"]
     tiny = fp32.from_float(1e-30)
-    if not fp32.to_float(trace["close_rr"]) < fp32.to_float(rr):
+    if not fp32.to_float(close_rr) < fp32.to_float(rr):
         raise SystemExit("thresholds: (r,r) does not fall in the first iteration")
 
     # Put each threshold at the value and one ulp on either side
     solves = [
-        ("tolerance at (r,r)", rr, tiny, tiny, cluster.CONVERGED, 0),
-        ("tolerance one ulp above", ulp_above(rr), tiny, tiny, cluster.CONVERGED, 0),
-        ("tolerance one ulp below", ulp_below(rr), tiny, tiny, cluster.CONVERGED, 1),
-        ("rho threshold at abs(rho)", 0, rho & 0x7FFFFFFF, tiny, cluster.ITERATION_LIMIT, 1),
-        ("rho threshold one ulp above", 0, ulp_above(rho), tiny, cluster.RHO_BREAKDOWN, 1),
-        ("rho threshold one ulp below", 0, ulp_below(rho), tiny, cluster.ITERATION_LIMIT, 1),
-        ("omega threshold at abs(omega)", 0, tiny, omega & 0x7FFFFFFF, cluster.ITERATION_LIMIT, 1),
-        ("omega threshold one ulp above", 0, tiny, ulp_above(omega), cluster.OMEGA_BREAKDOWN, 1),
-        ("omega threshold one ulp below", 0, tiny, ulp_below(omega), cluster.ITERATION_LIMIT, 1),
+        ("tolerance at (r,r)", system.b, rr, tiny, tiny, cluster.CONVERGED, 0),
+        ("tolerance one ulp above", system.b, ulp_above(rr), tiny, tiny, cluster.CONVERGED, 0),
+        ("tolerance one ulp below", system.b, ulp_below(rr), tiny, tiny, cluster.CONVERGED, 1),
+        ("rho threshold at abs(rho)", system.b, 0, rho & 0x7FFFFFFF, tiny, cluster.ITERATION_LIMIT, 1),
+        ("rho threshold one ulp above", system.b, 0, ulp_above(rho), tiny, cluster.RHO_BREAKDOWN, 1),
+        ("rho threshold one ulp below", system.b, 0, ulp_below(rho), tiny, cluster.ITERATION_LIMIT, 1),
+        ("omega threshold at abs(omega)", system.b, 0, tiny, omega & 0x7FFFFFFF, cluster.ITERATION_LIMIT, 1),
+        ("omega threshold one ulp above", system.b, 0, tiny, ulp_above(omega), cluster.OMEGA_BREAKDOWN, 1),
+        ("omega threshold one ulp below", system.b, 0, tiny, ulp_below(omega), cluster.ITERATION_LIMIT, 1),
     ]
+
+    # Clear one bit of the closing (r,r), abs(rho) and abs(omega) in each limit, bit 31 meaning a
+    # negative limit, so that a comparator that misses the bit converges or breaks down
+    for b, probe_trace, bit in single_bit_probes(system):
+        solves.append((f"bit {bit} cleared in the tolerance and both thresholds", b,
+                       below_by_one_bit(probe_trace["close_rr"], bit), below_by_one_bit(probe_trace["rho"], bit),
+                       below_by_one_bit(probe_trace["omega"], bit), cluster.ITERATION_LIMIT, 1))
 
     # Send each solve's passes and then the next solve's packets without waiting for STATUS
     case = ControlCase("thresholds", system)
     case.load(cluster.VECTOR_D, system.d)
-    for _, tolerance, rho_threshold, omega_threshold, _, iterations in solves:
+    for _, b, tolerance, rho_threshold, omega_threshold, _, iterations in solves:
         case.config(True, LIMIT, tolerance, rho_threshold, omega_threshold)
-        case.load(cluster.VECTOR_B, system.b)
+        case.load(cluster.VECTOR_B, b)
         case.start()
         case.passes(iterations + 1)
     case.run()
-    for index, (label, _, _, _, cause, iterations) in enumerate(solves):
+    for index, (label, _, _, _, _, cause, iterations) in enumerate(solves):
         make_cases.expect(case, index, cause, iterations, iterations + 1, 0)
         print(f"  solve {index}: {label}")
     return case
@@ -242,19 +344,6 @@ def zero_diagonal(seed=31):
     return systems.System(f"zero_diagonal{seed}", rows, b, [0] * systems.ROWS, [systems.ONE] * systems.ROWS)
 
 
-def clearable(value, bit):
-    # Clearing the bit must leave a normal number, or the comparison would see a zero
-    if bit == 31:
-        return True
-    if not value >> bit & 1:
-        return False
-    return (value & ~(1 << bit)) >> 23 & 0xFF != 0
-
-
-def scaled(vector, power):
-    return [value if fp32.is_zero(value) else value + (power << 23) for value in vector]
-
-
 def tolerance_bits(system):
     """Stop one solve for each bit of the tolerance, the tolerance being (r,r) with that bit cleared.
 
@@ -300,7 +389,8 @@ def main():
     began = time.time()
     system = shared_start()
     check_shared_start(system)
-    for builder, case_system in ((thresholds, system), (reset_state, system), (tolerance_bits, zero_diagonal())):
+    for builder, case_system in ((thresholds, spread_diagonal()), (reset_state, system),
+                                 (tolerance_bits, zero_diagonal())):
         started = time.time()
         case = builder(case_system)
         case.write()
