@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A register that only reset sets, behind a clock gate whose enable starts low, keeps its power-up value through reset, so a pass hangs or overruns.
      - medium
      - The clock-gate wrapper opens while the local reset is asserted, and the minimum reset length allows for it.
-     - bench runs ``reset_burst`` from random and all-ones starts at the minimum length; the four-state check ``tests/xcheck``; gate-level runs (gatesim in both sign-off runs, passed)
+     - bench runs ``reset_burst`` from random and all-ones starts at the minimum length; the four-state check ``tests/xcheck``; gate-level runs (gatesim in both sign-off runs, passed). No register behind a gate in the present RTL is reset, so the wrapper's reset term guards none yet, and its mutants stay listed (*Survivor tests and the final sign-off benches*)
    * - R7
      - A registered ready on both sides of a lane interface overwrites a request in flight at the first bank conflict, or halves the gather rate. A registered ``m_axis_tready`` repeats a beat or sends every other cycle.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - A reset in the middle of a packet leaves both streams without agreed framing: the cluster may take a nonzero as a header, and a cut SOLUTION never sends ``tlast``.
      - high
      - The interface requires the router to close both streams across a reset, and the first input beat after reset is a header.
-     - bench run ``reset_traffic`` (resets in a LOAD, in a matrix pass and in a SOLUTION, then a full replay)
+     - bench run ``reset_traffic`` (resets in a LOAD, in a matrix pass and in a SOLUTION, then a full replay); bench run ``reset_sweep`` (a reset at each cycle of a lane command's transfer, of the omega divide and multiply and of a SOLUTION with its credits outstanding, each followed by a header in the first cycle after reset)
    * - A3
      - An infinite (t,s) and (t,t) give omega = NaN, and CLOSE adds NaN·s^ to a finite x.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - On a second draw of mutants, the sign-off benches let 7 of 30 through at each level: FP32 rounding carries, sticky bits, exact cancellations, leading-zero counts and zero products in the lanes, the divider's exponent bit 8, the breakdown monitor's comparison at its threshold, and reset values. The solver's data and the bench's reset sequences seldom reach these cases.
      - medium
      - New sign-off bench runs from the specification: ``fp_edges`` (FP32 edge rows in every lane and quotients that need exponent bit 8) and ``control`` (every threshold at its value and one ulp either side, resets from a random state in a LOAD and in a pass, STATUS held at the port).
-     - each survivor applied by hand and caught (*Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*); mutants at seeds 2, 3 and 4 on both levels (*Release 1.1 run*)
+     - each survivor applied by hand and caught (*Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*); the seed-4 survivors and those left from earlier draws, each with a test or with the reasoning that keeps it listed: FP32 top-binade and infinite addends, sticky bits at every leading-zero count and scalar multiplier ties in ``fp_edges``, every bit of the convergence, rho and omega comparisons and wrong-length loads in ``control``, the gather probe's reading in every STATUS and ``gather_probe`` in ``conflicts``, output holds at every buffer occupancy in every run, and the reset sweep ``reset_sweep``; ``make survivors``; mutants at the default seed and seeds 2 to 5 on both levels (*Survivor tests and the final sign-off benches*)
    * - A6
      - Both sign-off modes held ``scan_en`` constant, so its paths into the scan enables and clock-gate test enables were timed in neither mode. With ``scan_en`` free at 900 MHz they missed setup by 144 ps at SS.
      - medium

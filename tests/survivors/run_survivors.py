@@ -122,7 +122,7 @@ def main():
         if unknown:
             raise SystemExit(f"unknown survivors: {', '.join(unknown)}")
         rows = [row for row in rows if row["name"] in wanted]
-    print(f"{len(rows)} survivors from {TABLES}", flush=True)
+    print(f"{len(rows)} survivors from {os.path.relpath(TABLES, ROOT)}", flush=True)
 
     # Check the unchanged RTL first, since every run must pass there
     baseline = judge(None, arguments.build, arguments.timeout)

@@ -17,17 +17,34 @@ The scan shift, four-state, target, flat timing and views checks, the hand-off s
 
 What changed since 1.0:
 
-- Sign-off benches. Two bench runs were added from the specification. `fp_edges` puts FP32 edge rows into every lane (rounding carries, sticky bits, exact cancellations, multiply-add ties at every leading-zero count, zero products, a NaN at the row adder) and runs quotients that need the divider's exponent bit 8. `control` puts every breakdown threshold at its value and one ulp either side, resets from a random state in a LOAD and in a pass, and holds a STATUS at the port. Each survivor of the second draw of release 1.0 was applied by hand, and the benches caught all but five, which change nothing at the ports (*Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*). The mutants check passes at seeds 2, 3 and 4 on both levels.
+- Sign-off benches. Two bench runs were added from the specification. `fp_edges` puts FP32 edge rows into every lane (rounding carries, sticky bits, exact cancellations, multiply-add ties at every leading-zero count, zero products, a NaN at the row adder) and runs quotients that need the divider's exponent bit 8. `control` puts every breakdown threshold at its value and one ulp either side, resets from a random state in a LOAD and in a pass, and holds a STATUS at the port. Each survivor of the second draw of release 1.0 was applied by hand, and the benches caught all but five, which change nothing at the ports (*Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*). With the release 1.1 benches the mutants check passed at seeds 2 and 3 on both levels and at seed 4 on the lane, and failed at seed 4 on the cluster, 24 of 30 (*Release 1.1 run*).
 - Scan enable. The `shift` mode no longer holds `scan_en`. It is timed as a scan input at the 10 ns period into every scan enable and clock-gate test enable, in setup and hold at every corner. The specification now states the capture scheme, launch-on-capture with one shift period for `scan_en` to settle (*Scan enable in the shift mode*).
 - Timing views. The views of both levels now carry the derates in their setup and hold arcs, count the port load once, and give the real earliest and latest register arrivals in their clock tree arcs. The cluster was rebuilt and re-closed on the corrected lane views, and its sign-off through the lane's views now lies within 0.2 ps of flat timing or on its pessimistic side. `make views-check` covers both levels, both modes and three corners, port by port (*Timing views with derates, and the cluster rebuilt on them*, *Hand-off views against both levels*).
 
 The lane's layout is unchanged since 1.0. The RTL is unchanged since its freeze at commit c84bb75.
 
+## Since release 1.1: the sign-off benches made final
+
+The benches now have a test for each survivor of release 1.1 that an input at the ports can expose, and the reasoning from the RTL for each that none can (*Survivor tests and the final sign-off benches*). The RTL, the constraints and the flow are unchanged, so the sign-off figures below stay those of release 1.1 (commit 9cd5d9d). The bench, coverage and mutants figures in this section come from the benches of commit 9d8b83e.
+
+- FP32: SpMV addends in the top binade and at infinity, single sticky bits at every leading-zero count from 2 to 48 in every lane, and exact ties of the scalar multiplier (`fp_edges`).
+- Comparisons and packets: the tolerance and both breakdown thresholds one bit below their values, each bit once, and LOADs of the wrong length before a refused START (`control`).
+- Output port and probe: every SOLUTION held at every occupancy of the lanes' output buffers, the gather latency of every STATUS held to 5 to 8, and `gather_probe`, which gives each lane alone the largest probe reading (`conflicts` and every run).
+- Resets: the new run `reset_sweep` puts a reset of the minimum length at each cycle of a lane command's transfer, of the omega divide and multiply, and of a SOLUTION with every credit outstanding, each followed by a header in the first cycle after reset.
+- `make survivors` applies each listed survivor by hand to a copy of the RTL and plays every run: 7 are caught and 22 rows, covering 24 survivors, pass every run, as the tables expect.
+
+| Mutants, final benches | Default | Seed 2 | Seed 3 | Seed 4 | Seed 5 (once) |
+| --- | --- | --- | --- | --- | --- |
+| `bcg_lane`, of 30 and of 20 in control | 28, 17 | 29, 19 | 29, 19 | 29, 19 | 26, 19 |
+| `bcg_cluster`, of 30 and of 20 in control | 29, 18 | 27, 19 | 30, 19 | 27, 18 | 28, 17 |
+
+Every draw passes both bars (26 of 30, 14 of 20). The twelve bench runs take 26.1 s together, against 12.4 s before. Coverage is 99.35% of lines and 99.53% of branches on the cluster, and 99.78% and 99.54% on the lane. The final benches pass gate-level simulation on the release 1.1 netlists of both levels (`--only gatesim`).
+
 ## Targets and results
 
-All figures are from the release run of commit 9cd5d9d (release 1.1), named in the last column by the check or make target that gave them. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
+All figures are from the release run of commit 9cd5d9d (release 1.1), named in the last column by the check or make target that gave them, except coverage and mutants, which come from the final benches of commit 9d8b83e. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
 
-| Target | Limit | Result | Run, commit 9cd5d9d |
+| Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `workload`, both sign-off runs |
 | Gather latency, farthest bank, no conflicts | at most 8 | 5, and 5 for all 32 lane and bank pairs | bench `workload`; `tests/crossbar` in CI |
@@ -45,8 +62,8 @@ All figures are from the release run of commit 9cd5d9d (release 1.1), named in t
 | SLVT share | at most 25% of cells | 0% in both levels | `make targets` |
 | Static IR drop | 1% lane, 2% cluster | lane 0.20%; cluster 1.65% VDD, 1.49% VSS | both sign-off runs |
 | Workload power at TT | reported | lane 57.3 mW; cluster 273.2 mW with its lanes | both sign-off runs |
-| Coverage | 90% lines and branches | 99.2% lines, 99.3% branches | cluster sign-off run |
-| Mutants | 26 of 30, 14 of 20 in control | cluster 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; seed 4 on the cluster 24 of 30 (fails) | both sign-off runs; seeds 2 to 4 in *Release 1.1 run* |
+| Coverage | 90% lines and branches | 99.35% lines, 99.53% branches | `--only coverage` on the benches of commit 9d8b83e (99.2%, 99.3% in the release run) |
+| Mutants | 26 of 30, 14 of 20 in control | cluster 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; every draw at seeds 2 to 5 passes | `--only mutants` on the benches of commit 9d8b83e (*Survivor tests and the final sign-off benches*) |
 | Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops | `make scan-final` |
 | Four-state reset check | no unknown control output | 6 of 6 known | `make xcheck` |
 
@@ -62,13 +79,15 @@ All figures are from the release run of commit 9cd5d9d (release 1.1), named in t
 
 ## Sign-off status
 
-Closed: both levels are signed off with an empty `signoff/pending` in the release run, and every review row has a test or run (*Design review*). The own checks pass: scan shift, four-state reset, floorplan and scan targets, flat timing, the views check and the hand-off set. The release run and the mutants draws at seeds 2 to 4 are recorded in *Release 1.1 run*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`.
+Closed: both levels are signed off with an empty `signoff/pending` in the release run, and every review row has a test or run (*Design review*). The own checks pass: scan shift, four-state reset, floorplan and scan targets, flat timing, the views check and the hand-off set. The release run and its mutants draws at seeds 2 to 4 are recorded in *Release 1.1 run*, the final benches and their draws in *Survivor tests and the final sign-off benches*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`.
 
 ### Open items
 
-These are known and not fixed in release 1.1.
+These are known and not fixed.
 
-- The single draw of mutants at seed 4 fails on the cluster, 24 of 30 against 85%, and passes on the lane (27 of 30). Its survivors are listed with their likely causes in *Release 1.1 run*. Seeds 2 and 3 pass on both levels, but five mutants of the second draw of release 1.0 still survive the sign-off benches. They sit in clock-gate reset terms, reset values that a pass overwrites before use, the write-pending mask and one SRAM read role, and none of them changes a value at the cluster's ports in any bench run (*Control and reset survivors of the second mutants draw*, *Release 1.1 run*). None was proved equivalent.
+- 24 mutants of the default draw and of seeds 2 to 4 survive the final benches, and 10 more of the single draw at seed 5. For the first 24 the RTL shows why no input at the ports exposes them, or, for five of them, that they move only the cycles per iteration, by up to 45, which the specification bounds at 10,500 and does not fix. None was proved equivalent. The seed-5 survivors have likely causes only (*Survivor tests and the final sign-off benches*).
+- No register behind a clock gate is reset in the present RTL, so the gate wrapper's reset term, which the specification asks for, guards none yet. Its mutants stay listed.
+- `reset_sweep` sweeps each cycle of a lane command's transfer, not of the command's whole execution, and the omega step's divide and multiply, not beta's. The single-bit comparisons clear a bit in the limit only, not in the compared value. The hold sweep releases a buffer at occupancy 0 only in some runs.
 - A view holds one clock-to-output table a transition and takes the chip's load at the level's last driver. Through the views, hold at the outputs reads up to 18.8 ps better than on the level at SS, and setup at the cluster's `scan_out[8]` to `scan_out[15]` up to 9.7 ps better. Both are within the views check's tolerance, and the integration notes give the margins to keep.
 - The paths from `scan_en` are timed at the 10 ns shift period only. With `scan_en` free at 900 MHz they miss setup by up to 144 ps at SS, so the capture scheme must stay launch-on-capture.
 - Each lane takes the same 64-bit slice of the crossbar's bus twice, as `nz_data` and as `ld_data`, and never reads `nz_data[61:43]`. About 64 pins a lane, and their port registers, carry nothing that the other port does not.
@@ -95,6 +114,7 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | `make lane-backend`, `make cluster-backend` | clock tree, routing, GDS, the cluster's routed hold repair, and each level's abstract, timing views and netlist |
 | `make lane-check`, `make targets` | floorplan and scan targets of the placed lane, or of both finished layouts |
 | `make xcheck`, `make scan-final` | four-state reset simulation; scan shift through both routed netlists |
+| `make survivors` | each listed mutant survivor applied by hand to a copy of the RTL and played through every bench run (about 12 minutes) |
 | `make flat-timing` | both levels timed flat, and each level alone |
 | `make handoff`, `make views-check` | the hand-off set in `build/handoff`; both levels' views against their own timing, port by port |
 | `make images`, `make hold-buffers` | the layout pictures; the hold buffer census |
