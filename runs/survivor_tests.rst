@@ -215,3 +215,5 @@ The twelve bench runs take 26.1 s together, against 12.4 s for the eleven runs o
 Coverage with the final benches (``--only coverage``, each level with its own ``--out``): the cluster 99.35% of lines (1,690 of 1,701) and 99.53% of branches (849 of 853), against 99.18% and 99.30% in release 1.1; the lane 99.78% and 99.54%, as in release 1.1.
 
 The release 1.1 build was at hand, so ``signoff run signoff/LEVEL.toml --only gatesim -j 3`` ran the final benches on its netlists (commit 9cd5d9d) from a clone of commit 9d8b83e linked to that build: ``PASS gatesim 24 of 24 items passed`` on the cluster (583 s) and on the lane (700 s), every run passing on the synthesized and the final netlist from three random starts and from all ones.
+
+``.ci/run`` passed on a clean clone of commit 6d792d7 with an empty ``HOME`` in 583 s (``CI_RC=0``), against 561 s for release 1.1. Its sign-off step passed design, bench, coverage and mutants at the default seed, with 582 s in the mutants check.

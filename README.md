@@ -38,7 +38,7 @@ The benches now have a test for each survivor of release 1.1 that an input at th
 | `bcg_lane`, of 30 and of 20 in control | 28, 17 | 29, 19 | 29, 19 | 29, 19 | 26, 19 |
 | `bcg_cluster`, of 30 and of 20 in control | 29, 18 | 27, 19 | 30, 19 | 27, 18 | 28, 17 |
 
-Every draw passes both bars (26 of 30, 14 of 20). The twelve bench runs take 26.1 s together, against 12.4 s before. Coverage is 99.35% of lines and 99.53% of branches on the cluster, and 99.78% and 99.54% on the lane. The final benches pass gate-level simulation on the release 1.1 netlists of both levels (`--only gatesim`).
+Every draw passes both bars (26 of 30, 14 of 20). The twelve bench runs take 26.1 s together, against 12.4 s before. Coverage is 99.35% of lines and 99.53% of branches on the cluster, and 99.78% and 99.54% on the lane. The final benches pass gate-level simulation on the release 1.1 netlists of both levels (`--only gatesim`). `make ci` took 9 min 43 s on a clean clone of commit 6d792d7.
 
 ## Targets and results
 
