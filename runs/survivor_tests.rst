@@ -200,7 +200,7 @@ Every draw passes both bars. The survivors of the default draw and of seeds 2 to
      - the pointer before a bank's first grant after reset, which the specification leaves open and on which no expected reading depends
    * - ``bcg_cluster``
      - #108 (control), ``packet_sequencer.v:635``, ``checked_quotient_valid`` inverted as the load condition of ``quotient_value``
-     - not analysed
+     - the monitor registers the divider's output in every cycle (``breakdown_monitor.v:134``), and ``quotient_now`` bypasses the register in the valid cycle, so the mutant loads the same quotient one cycle later, as long as the divider's output holds until the sequencer has used it
 
 Bench time, coverage and gate-level simulation
 ----------------------------------------------
