@@ -8,17 +8,18 @@ module bcg_lane #(
   input  wire [3:0]  scan_in,
   output wire [3:0]  scan_out,
 
+  // input word, a nonzero slot under nz_valid or a vector word under ld_valid
+  input  wire [63:0] in_data,
+
   // nonzero slots
   input  wire        nz_valid,
   input  wire        nz_last,
-  input  wire [63:0] nz_data,
   output wire        nz_credit,
 
   // vector loads
   input  wire        ld_valid,
   input  wire [1:0]  ld_sel,
   input  wire [7:0]  ld_addr,
-  input  wire [63:0] ld_data,
 
   // phase commands
   input  wire        cmd_valid,
@@ -81,7 +82,7 @@ module bcg_lane #(
   reg        load_valid;
   reg [1:0]  load_select;
   reg [7:0]  load_address;
-  reg [63:0] load_data;
+  reg [63:0] input_word;
   reg        command_valid;
   reg [3:0]  command_op;
   reg [3:0]  command_flags;
@@ -109,9 +110,21 @@ module bcg_lane #(
     command_flags <= cmd_flags;
   end
 
-  // Capture load words and scalars only when they come
+  // Capture input words, load fields and scalars only when they come
+  // The input word is registered once for both of its users: the SpMV pipe reads it under the
+  // registered nz_valid and the load path under the registered ld_valid, one cycle after the
+  // pins, so the gate opens on either strobe.
+  wire word_clk;
   wire load_clk;
   wire scalar_clk;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (nz_valid | ld_valid),
+    .rst_n     (local_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
 
   clock_gate u_load_gate (
     .clk       (clk),
@@ -129,11 +142,29 @@ module bcg_lane #(
     .gated_clk (scalar_clk)
   );
 
+  always @(posedge word_clk) begin
+    input_word <= in_data;
+  end
+
   always @(posedge load_clk) begin
     load_select <= ld_sel;
     load_address <= ld_addr;
-    load_data <= ld_data;
   end
+
+`ifndef SYNTHESIS
+  // The cluster sends a slot or a vector word in a cycle, never both, since they share in_data
+  // The check starts once the lane has seen its reset, since the strobes' registers in the
+  // cluster hold any value before theirs.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && nz_valid && ld_valid) begin
+      $error("bcg_lane: nz_valid and ld_valid are high in one cycle");
+    end
+  end
+`endif
 
   always @(posedge scalar_clk) begin
     scalar_select <= sc_sel;
@@ -161,7 +192,7 @@ module bcg_lane #(
     .error     (st_error),
     .nz_valid  (nz_valid),
     .nz_last   (nz_last),
-    .nz_data   (nz_data),
+    .slot_data (input_word),
     .nz_credit (nz_credit),
     .gq_valid  (gq_valid),
     .gq_col    (gq_col),
@@ -320,7 +351,7 @@ module bcg_lane #(
     .load_valid               (load_valid),
     .load_select              (load_select),
     .load_address             (load_address),
-    .load_data                (load_data),
+    .load_data                (input_word),
     .scalar_valid             (scalar_valid),
     .scalar_select            (scalar_select),
     .scalar_data              (scalar_data),

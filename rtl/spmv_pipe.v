@@ -12,7 +12,7 @@ module spmv_pipe #(
   output reg         error,
   input  wire        nz_valid,
   input  wire        nz_last,
-  input  wire [63:0] nz_data,
+  input  wire [63:0] slot_data,
   output reg         nz_credit,
   output reg         gq_valid,
   output reg  [10:0] gq_col,
@@ -36,12 +36,14 @@ localparam DRAIN_CYCLES = FMA_LATENCY + 3 * ADD_LATENCY - 1;
 // Input registers
 
 // Capture the lane ports
+// The slot's fields come from the lane's input word register, which holds the word of the
+// cycle before, as slot_strobe and slot_last do.
+wire        slot_present = slot_data[63];
+wire        slot_row_end = slot_data[62];
+wire [10:0] slot_column = slot_data[42:32];
+wire [31:0] slot_value = slot_data[31:0];
 reg        slot_strobe;
 reg        slot_last;
-reg        slot_present;
-reg        slot_row_end;
-reg [10:0] slot_column;
-reg [31:0] slot_value;
 reg        credit_return;
 reg        response_valid;
 reg [31:0] response_data;
@@ -60,10 +62,6 @@ end
 
 always @(posedge clk) begin
   slot_last <= nz_last;
-  slot_present <= nz_data[63];
-  slot_row_end <= nz_data[62];
-  slot_column <= nz_data[42:32];
-  slot_value <= nz_data[31:0];
   response_data <= gr_data;
 end
 

@@ -4,7 +4,7 @@
 # Gather requests and responses face the crossbar at the cluster centre, next to the corner.
 # Bank writes follow, then scalars, commands, partial sums and status, and the streams from
 # and to the NoC ports at the far end of the spine come last.
-set east_groups {clk {gq_* gr_*} pw_* {sc_* cmd_* ps_* st_*} {nz_* ld_* xo_*}}
+set east_groups {clk {gq_* gr_*} pw_* {sc_* cmd_* ps_* st_*} {in_* nz_* ld_* xo_*}}
 set north_groups {rst_n scan_en scan_in* scan_out*}
 
 # List the free tracks of a pin layer along one edge
