@@ -157,10 +157,16 @@ targets: $(lane_dir)/final.odb $(cluster_dir)/final.odb
 	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/check_floorplan.tcl
 	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/check_floorplan.tcl
 
-# Hold buffers of both finished layouts by driver and register pin
+# Hold buffers of both finished layouts by driver, register pin and class, against the targets
+# Scan links may keep a tenth of release 1.1's hold buffers (4,047 a lane and 2,803 in the
+# cluster), and each NoC input at most two hold cells.
 hold-buffers:
-	$(lane_env) CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/hold_buffers.tcl | grep "^Hold buffers"
-	$(cluster_backend_env) CHECK_DB=$(cluster_dir)/final.odb $(openroad) flow/hold_buffers.tcl | grep "^Hold buffers"
+	@mkdir -p build/logs
+	$(lane_env) SCAN_LINK_LIMIT=405 CHECK_DB=$(lane_dir)/final.odb $(openroad) flow/hold_buffers.tcl \
+	    > build/logs/hold_buffers_lane.txt 2>&1; rc=$$?; grep "^Hold buffers" build/logs/hold_buffers_lane.txt; exit $$rc
+	$(cluster_backend_env) SCAN_LINK_LIMIT=280 NOC_CELL_LIMIT=2 CHECK_DB=$(cluster_dir)/final.odb $(openroad) \
+	    flow/hold_buffers.tcl > build/logs/hold_buffers_cluster.txt 2>&1; rc=$$?; \
+	    grep "^Hold buffers" build/logs/hold_buffers_cluster.txt; exit $$rc
 
 # Hand-off views against each level's own timing
 # Every level, mode and corner is timed in a session of its own on the finished layout, the
@@ -267,7 +273,7 @@ signoff:
 	test "$$(cat build/logs/signoff_bcg_lane.rc)" = 0 || failed=1; \
 	/usr/bin/time -f 'make signoff: bcg_cluster sign-off run in %e s' \
 	    signoff run signoff/bcg_cluster.toml -j 8 $(signoff_flags) || failed=1; \
-	$(MAKE) xcheck scan-final targets flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
+	$(MAKE) xcheck scan-final targets hold-buffers flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) views-check || failed=1; \
 	$(MAKE) images image_dir=build/images || failed=1; \

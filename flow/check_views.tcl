@@ -31,8 +31,9 @@ puts "Views check: $side side, $level, $mode mode, $corner"
 
 # Group the ports by interface
 if {$level eq "bcg_lane"} {
-    set groups {nonzero load command scalar gather_request gather_response bank_write partial \
+    set groups {input_word nonzero load command scalar gather_request gather_response bank_write partial \
         solution status reset scan}
+    set group_ports(input_word) {in_data*}
     set group_ports(nonzero) {nz_*}
     set group_ports(load) {ld_*}
     set group_ports(command) {cmd_*}
@@ -256,7 +257,7 @@ foreach port [get_ports *] {
 
 # Report the worst setup and hold slack of every signal port and group
 # A port without a timed path fails, since it was not checked, unless it drives nothing in
-# the layout. The lane leaves nz_data[61:43] open, and the view gives them no arcs.
+# the layout.
 foreach group $groups {
     set worst($group,setup) 1e30
     set worst($group,hold) 1e30

@@ -199,6 +199,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 detailed_placement
 
+# Scan chains in clock-tree order, with the ports buffered again and the cells legalized
+source flow/scan_reorder.tcl
+buffer_bare_ports
+global_connect
+detailed_placement
+
 # Read the constraints again against the built tree
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 estimate_parasitics -placement
@@ -210,6 +216,9 @@ report_stage cts_tree
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists noc_hold_inputs]} {
+    source flow/noc_hold.tcl
+}
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports
 

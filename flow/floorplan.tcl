@@ -55,10 +55,12 @@ foreach inst [$block getInsts] {
         set tap_area [expr {$tap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
-set needed [expr {($macro_area + 1.25 * $cell_area + $tap_area) / $utilization_target}]
-puts [format "Floorplan: taps %.0f um2, outline needed %.0f um2, outline drawn %.0f um2" \
-    $tap_area $needed [expr {$die_width * $die_height}]]
-odb::dbDoubleProperty_create $block outline_needed_um2 $needed
+if {[info exists cell_growth]} {
+    set needed [expr {($macro_area + $cell_growth * $cell_area + $tap_area) / $utilization_target}]
+    puts [format "Floorplan: taps %.0f um2, outline needed %.0f um2, outline drawn %.0f um2" \
+        $tap_area $needed [expr {$die_width * $die_height}]]
+    odb::dbDoubleProperty_create $block outline_needed_um2 $needed
+}
 
 # Scan flops
 source flow/scan_swap.tcl

@@ -29,7 +29,7 @@ proc register_loads {net depth} {
 # Follow a net back through buffers to its driver
 proc driver {net depth} {
     if {[llength [$net getBTerms]]} {
-        return port
+        return "port:[[lindex [$net getBTerms] 0] getName]"
     }
     foreach pin [$net getITerms] {
         if {![$pin isOutputSignal]} continue
@@ -48,6 +48,10 @@ proc driver {net depth} {
 }
 
 # Count hold buffers by driver and register pin
+# The NoC inputs are the router ports that the cluster takes in.
+set noc_input_pattern {^(s_axis_tdata\[[0-9]+\]|s_axis_tvalid|s_axis_tlast|m_axis_tready)$}
+set classes [dict create]
+set noc_cells [dict create]
 set cells 0
 set buffers 0
 set counts [dict create]
@@ -71,8 +75,24 @@ foreach inst [$block getInsts] {
         error "hold buffers: [$inst getName] is not connected"
     }
     set loads [lsort -unique [register_loads $output 0]]
-    set key "[driver $input 0] -> [join $loads {, }]"
+    set source [driver $input 0]
+    set port ""
+    regexp {^port:(.*)$} $source -> port
+    set key "[expr {$port ne {} ? {port} : $source}] -> [join $loads {, }]"
     dict incr counts $key
+
+    # Class by where the path starts and the pin it ends at
+    if {[string match "* SI*" $key]} {
+        set class [expr {$port ne "" ? "scan input port" : "scan link"}]
+    } elseif {$port ne "" && [regexp $noc_input_pattern $port]} {
+        set class "NoC input"
+        dict incr noc_cells $port
+    } elseif {$port ne ""} {
+        set class "other input port"
+    } else {
+        set class "between registers or blocks"
+    }
+    dict incr classes $class
 }
 
 # Report the census, largest groups first
@@ -94,3 +114,37 @@ foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
     }
 }
 puts [format "Hold buffers: %5d in groups of fewer than 20" $rest]
+
+# Report the classes, and the most cells at one NoC input
+foreach class {"scan link" "scan input port" "NoC input" "other input port" "between registers or blocks"} {
+    puts [format "Hold buffers: class %-28s %5d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
+}
+set most 0
+foreach {port count} $noc_cells {
+    set most [expr {max($most, $count)}]
+}
+puts [format "Hold buffers: NoC inputs with hold cells %d, most cells at one input %d" [dict size $noc_cells] $most]
+
+# Hold the census to the level's targets
+# Scan links may take a tenth of release 1.1's hold buffers, and a NoC input two cells.
+set missed 0
+if {[info exists ::env(SCAN_LINK_LIMIT)]} {
+    set links [expr {[dict exists $classes "scan link"] ? [dict get $classes "scan link"] : 0}]
+    set pass [expr {$links <= $::env(SCAN_LINK_LIMIT)}]
+    puts [format "Hold buffers: target scan links %d, at most %d: %s" $links $::env(SCAN_LINK_LIMIT) \
+        [expr {$pass ? "pass" : "miss"}]]
+    if {!$pass} {
+        set missed 1
+    }
+}
+if {[info exists ::env(NOC_CELL_LIMIT)]} {
+    set pass [expr {$most <= $::env(NOC_CELL_LIMIT)}]
+    puts [format "Hold buffers: target cells at one NoC input %d, at most %d: %s" $most $::env(NOC_CELL_LIMIT) \
+        [expr {$pass ? "pass" : "miss"}]]
+    if {!$pass} {
+        set missed 1
+    }
+}
+if {$missed} {
+    exit 1
+}

@@ -35,16 +35,6 @@ modes = ["func", "shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
-# Bits 61 to 43 of a nonzero slot are zero by the slot format, so the lane reads only the value,
-# the column, the row-end flag and the valid flag
-[[allow]]
-what = "unread_input"
-names = ["nz_data[61]", "nz_data[60]", "nz_data[59]", "nz_data[58]", "nz_data[57]", "nz_data[56]",
-         "nz_data[55]", "nz_data[54]", "nz_data[53]", "nz_data[52]", "nz_data[51]", "nz_data[50]",
-         "nz_data[49]", "nz_data[48]", "nz_data[47]", "nz_data[46]", "nz_data[45]", "nz_data[44]",
-         "nz_data[43]"]
-reason = "bits 61 to 43 of a nonzero slot are zero by the slot format and carry nothing"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -50,3 +50,14 @@ foreach suffix {L R SL} {
 
 # Layouts merged into the stream besides the kit's cells
 set macro_gds {build/bcg_lane/final.gds}
+
+# Hold at the NoC inputs
+# The platform keeps the HB delay cells out of the flow, and the general hold repair built each
+# NoC input's delay from three to four buffers (948 in release 1.1). HB4xp67 is released for
+# these paths alone, since they need most of the clock tree's insertion delay at every NoC
+# input and one delay cell gives that of three buffers: up to two cells an input go in front
+# of the input registers, where the setup room is at least the given ps.
+set noc_hold_inputs {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}
+set noc_hold_buffer HB4xp67_ASAP7_75t_L
+set noc_hold_cells 2
+set noc_hold_setup_room 150

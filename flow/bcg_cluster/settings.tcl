@@ -24,13 +24,15 @@ proc macro_lib {name {corner SS}} {
 }
 
 # Floorplan
-# Two lane columns of 144.696 um with a 54.264 um spine between them, and two lane rows of
-# 161.824 um with an 11.872 um channel. The lanes stand in the corners of the core on whole M5
+# Two lane columns of 141.576 um with a 54.312 um spine between them, and two lane rows of
+# 158.496 um with an 11.808 um channel. The lanes stand in the corners of the core on whole M5
 # and M6 pitches, so the mirrored copies keep their pins on the cluster's tracks. The core keeps
 # one row off the south and north die edges and two sites off the west and east ones, or the
-# outer rails lose their vias and their ends become M1 and M2 supply pins.
-set die_width 343.926
-set die_height 336.150
+# outer rails lose their vias and their ends become M1 and M2 supply pins. The core is a whole
+# number of sites and rows, and the spine and channel are the nearest to the earlier 54.264
+# and 11.872 um that this allows, the channel under 12 um.
+set die_width 337.716
+set die_height 329.400
 set core_offset_x 0.108
 set core_offset_y 0.270
 set utilization_target 0.53

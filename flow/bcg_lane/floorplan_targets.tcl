@@ -3,13 +3,7 @@
 set check_prefix "Lane check:"
 
 # Listed misses
-set listed_misses {
-    "outline area um2"
-    "synthesis that names each flop after its register gave 43,289 cells, 1,220 more than the
-     outline was drawn for, so the sizing rule (1.25 times the synthesized cell area, at 53%)
-     asks 1.3% more than the drawn outline; the outline is held by the cluster's track grid
-     and its corners, and the lane's measured utilization stays under 53%"
-}
+set listed_misses {}
 
 # Outline sized by the rule and symmetric under mirroring
 # The floorplan stage records the area that the sizing rule asks for. The cluster's tracks
@@ -43,8 +37,24 @@ foreach inst [$block getInsts] {
     if {[string match FILLER* [$master getName]]} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-figure "utilization" [format "%.1f%%" [expr {100 * $used / $core_area}]] "at most 53%" \
-    [expr {$used / $core_area <= $utilization_target}]
+
+# The finished lane must read the sizing rule's 53%: at most the target, and at most half a
+# point under it. Before routing, the repairs and the tree are still to come.
+set finished 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        set finished 1
+        break
+    }
+}
+set utilization [expr {$used / $core_area}]
+if {$finished} {
+    figure "utilization" [format "%.2f%%" [expr {100 * $utilization}]] "52.5% to 53%" \
+        [expr {$utilization <= $utilization_target && $utilization >= $utilization_target - 0.005}]
+} else {
+    figure "utilization" [format "%.2f%%" [expr {100 * $utilization}]] "at most 53%" \
+        [expr {$utilization <= $utilization_target}]
+}
 
 # SRAMs upright in columns on the west edge, pins facing east
 # A fakeram's pins lie on its west edge as drawn, so MY faces them east.

@@ -6,13 +6,17 @@ set macros {fakeram_256x64}
 set flatten_modules {sram_* clock_gate}
 
 # Floorplan
-# The outline is (SRAM area + 1.25 x synthesized cell area + taps) / 0.53, which the floorplan
-# stage prints. With 5,618 um2 of SRAMs, 5,343 um2 of synthesized cells and 112 um2 of taps
-# that is 23,413 um2, the plan's 127 x 142 um scaled by 1.14 on each side. The width is an odd
-# multiple of half the M5 pitch and the height an odd multiple of half the M6 pitch, so that the
-# pin tracks map onto themselves under MX and MY.
-set die_width 144.696
-set die_height 161.824
+# The outline is (SRAM area + growth x synthesized cell area + taps) / 0.53, which the floorplan
+# stage prints. The growth is the routed standard-cell area over the synthesized cell area,
+# measured on the lane with scan ordered by clock leaf: 6,038 um2 over 5,393 um2 at global
+# route, which adds no cells to routing. The outline is drawn so that the routed lane reads
+# 53%: the rule asks for 22,208 um2, and the drawn 22,439 um2 leaves room for the rows and
+# sites that the core loses to whole pitches. The width is an odd multiple of half the M5
+# pitch and the height an odd multiple of half the M6 pitch, so that the pin tracks map onto
+# themselves under MX and MY.
+set cell_growth 1.12
+set die_width 141.576
+set die_height 158.496
 set utilization_target 0.53
 
 # Lift the rows one row off the die edge, or the outer rails lose their vias to M5 at the
