@@ -217,7 +217,7 @@ Reset
 Floorplan
 ---------
 
-The lane is sized by its routed utilization of 53%, counting cells, taps and SRAMs over the core. Scan, the clock tree and repair add about a quarter to the synthesized cell area, so the outline is (SRAM area + 1.25 x synthesized cell area + taps) / 0.53 = (5,618 + 1.25 x 5,343 + 113) / 0.53 = 23,414 um², drawn as 144.696 x 161.824 um. The width is an odd multiple of half the M5 pitch (0.024 um) and the height an odd multiple of half the M6 pitch (0.032 um), so a pin track maps onto a track under MX and MY, and every lane origin lies on a multiple of 0.048 um in x and 0.064 um in y.
+The lane is sized by its routed utilization of 53%, counting cells, taps and SRAMs over the core. Scan, the clock tree and repair add to the synthesized cell area by a growth factor measured on the lane itself: with the scan chains ordered by clock leaf, the lane's routed standard-cell area is 1.12 times its synthesized cell area (6,038 um² over 5,393 um² after global routing, which adds the last cells). The outline is then (SRAM area + 1.12 x synthesized cell area + taps) / 0.53 = (5,618 + 1.12 x 5,393 + 112) / 0.53 = 22,208 um², drawn as 141.576 x 158.496 um = 22,439 um². The drawn outline is the smallest near the rule whose core, in whole sites and rows, keeps the routed lane at or under 53%. The width is an odd multiple of half the M5 pitch (0.024 um) and the height an odd multiple of half the M6 pitch (0.032 um), so a pin track maps onto a track under MX and MY, and every lane origin lies on a multiple of 0.048 um in x and 0.064 um in y. The cluster is drawn from the four lanes, the spine and the channel, on a core of whole sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +226,13 @@ The lane is sized by its routed utilization of 53%, counting cells, taps and SRA
    * - Item
      - Value
    * - Cluster die
-     - 343.926 x 336.150 um, aspect 1.023
+     - 337.716 x 329.400 um = 111,244 um², aspect 1.025
    * - Lanes
-     - u_lane0 (0.144, 0.320) R0, u_lane1 (0.144, 174.016) MX, u_lane2 (199.104, 0.320) MY, u_lane3 (199.104, 174.016) R180
+     - u_lane0 (0.144, 0.320) R0, u_lane1 (0.144, 170.624) MX, u_lane2 (196.032, 0.320) MY, u_lane3 (196.032, 170.624) R180
    * - Spine
-     - 54.264 um between the lane columns
+     - 54.312 um between the lane columns
    * - Channel
-     - 11.872 um between the lanes of one column
+     - 11.808 um between the lanes of one column
    * - Lane SRAMs
      - eight fakeram_256x64 in MY, columns of 3, 3 and 2 along the lane's outer edge, a 4 um access gap in front of each column
    * - Gather banks
@@ -248,12 +248,12 @@ The lane is sized by its routed utilization of 53%, counting cells, taps and SRA
 
 Every lane port is registered inside the lane, and its budget is 60% of the period outside the lane and 40% inside, in both modes, one set for all four placements. The cluster's scan ports keep 30% of the period outside. The NoC ports keep 65% (722 ps) outside, which leaves about 356 ps from the pin to the first register after the 33 ps uncertainty. Because sign-off counts port budgets from the mean clock arrival at the port registers, the clock insertion delay is not charged to that path, but the port registers must keep their clock arrival within 30 ps of the mean.
 
-Each scan chain inverts at every stage, because the ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops delivers its data inverted. The chains of one block differ by at most one flop: the lane has four of 1,398 or 1,399, and the cluster's own logic four of 1,298 or 1,299.
+Each scan chain inverts at every stage, because the ASAP7 scan flop has only an inverted output, so a chain with an odd number of flops delivers its data inverted. The chains of one block differ by at most one flop: the lane has four of 1,387, and the cluster's own logic four of 1,298 or 1,299.
 
 Scan and clock gating
 ---------------------
 
-Every flip-flop is on a scan chain. Each lane carries four chains and the cluster's own logic four more, balanced by length. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+Every flip-flop is on a scan chain. Each lane carries four chains and the cluster's own logic four more, balanced by length. The chains are ordered by clock leaf once the clock tree is built: the flops that share a leaf buffer or a clock gate follow each other in location order, and the groups are joined in location order along the tree, so that only the links between groups need hold repair. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 
 Test patterns are applied by launch-on-capture. The tester shifts at 100 MHz with ``scan_en`` high, lowers ``scan_en`` and waits one full shift period, applies the launch and capture clock pulses with ``scan_en`` low, then raises ``scan_en`` and waits one full shift period again before the next shift. ``scan_en`` therefore never switches between two pulses at the functional rate, and it has one shift period (10 ns) to settle at every scan enable and clock-gate test enable. The launch and capture pulses time only functional paths, which the ``func`` mode covers at 900 MHz. The ``shift`` mode times ``scan_en`` as a scan input at the 10 ns period, in setup and hold, with 30% of the period outside the cluster and 60% outside a lane.
 
