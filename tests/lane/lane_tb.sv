@@ -29,14 +29,16 @@ module lane_tb;
 
   always #0.5 clk = ~clk;
 
+  wire [63:0] in_data;
   reg         nz_valid = 1'b0;
   reg         nz_last = 1'b0;
-  reg  [63:0] nz_data = 64'd0;
+  reg  [63:0] slot_word = 64'd0;
   wire        nz_credit;
   reg         ld_valid = 1'b0;
   reg  [1:0]  ld_sel = 2'd0;
   reg  [7:0]  ld_addr = 8'd0;
-  reg  [63:0] ld_data = 64'd0;
+  reg  [63:0] load_word = 64'd0;
+  reg  [63:0] idle_word = 64'd0;
   reg         cmd_valid = 1'b0;
   reg  [3:0]  cmd_op = 4'd0;
   reg  [3:0]  cmd_flags = 4'd0;
@@ -70,14 +72,13 @@ module lane_tb;
     .scan_en    (1'b0),
     .scan_in    (4'd0),
     .scan_out   (scan_out),
+    .in_data    (in_data),
     .nz_valid   (nz_valid),
     .nz_last    (nz_last),
-    .nz_data    (nz_data),
     .nz_credit  (nz_credit),
     .ld_valid   (ld_valid),
     .ld_sel     (ld_sel),
     .ld_addr    (ld_addr),
-    .ld_data    (ld_data),
     .cmd_valid  (cmd_valid),
     .cmd_op     (cmd_op),
     .cmd_flags  (cmd_flags),
@@ -102,6 +103,15 @@ module lane_tb;
     .st_error   (st_error),
     .st_latency (st_latency)
   );
+
+  // Share the input word between slots and loads
+  // A cycle without a strobe carries a random word, as the cluster's bus does for other
+  // beats, so the lane must read in_data only under its strobes.
+  assign in_data = ld_valid ? load_word : (nz_valid ? slot_word : idle_word);
+
+  always @(negedge clk) begin
+    idle_word <= {$urandom, $urandom};
+  end
 
   // ---------------------------------------------------------------- bench state
 
@@ -170,15 +180,20 @@ module lane_tb;
   bit          slot_last [$];
   int          slot_credits = 8;
   bit          stream_open = 1'b0;
+  bit          overlap_slot = 1'b0;
 
   // Send slots against the lane's eight credits, with random gaps unless STALLS is 0
   always @(negedge clk) begin
     automatic int credits = slot_credits + (nz_credit ? 1 : 0);
     nz_valid <= 1'b0;
     nz_last <= 1'b0;
-    if (stream_open && (slot_data.size() > 0) && (credits > 0) && ((STALLS == 0) || ($urandom_range(7) != 0))) begin
+    if (overlap_slot) begin
       nz_valid <= 1'b1;
-      nz_data <= slot_data.pop_front();
+      slot_word <= 64'h8000_0000_0000_0000;
+      overlap_slot = 1'b0;
+    end else if (stream_open && (slot_data.size() > 0) && (credits > 0) && ((STALLS == 0) || ($urandom_range(7) != 0))) begin
+      nz_valid <= 1'b1;
+      slot_word <= slot_data.pop_front();
       nz_last <= slot_last.pop_front();
       credits--;
     end
@@ -304,7 +319,7 @@ module lane_tb;
       ld_valid <= 1'b1;
       ld_sel <= select[1:0];
       ld_addr <= k[7:0];
-      ld_data <= script[position][63:0];
+      load_word <= script[position][63:0];
       position++;
       @(negedge clk);
       ld_valid <= 1'b0;
@@ -396,6 +411,24 @@ module lane_tb;
     repeat (8) @(negedge clk);
     rst_n <= 1'b1;
     repeat (4) @(negedge clk);
+
+    // Send a slot and a load word in one cycle, which the lane's own check must stop
+    // The flag is raised at a rising edge, so the stream process sees it at the same falling
+    // edge at which ld_valid is driven.
+    if ($test$plusargs("both_strobes")) begin
+      $display("lane_tb: negative run, nz_valid and ld_valid high in one cycle after reset");
+      @(posedge clk);
+      overlap_slot = 1'b1;
+      @(negedge clk);
+      ld_valid <= 1'b1;
+      ld_sel <= 2'd0;
+      ld_addr <= 8'd0;
+      load_word <= 64'd0;
+      @(negedge clk);
+      ld_valid <= 1'b0;
+      repeat (8) @(negedge clk);
+      $fatal(1, "lane_tb: FAIL (the lane's strobe check did not stop the run)");
+    end
 
     running = 1'b1;
     while (running) begin

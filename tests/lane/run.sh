@@ -60,4 +60,20 @@ for setting in "2 1" "1 1" "2 0"; do
   grep "phase\|last row\|PASS\|FAIL\|ERROR" "$build/run_$name.log"
   grep -q "^lane_tb: PASS" "$build/run_$name.log" || { echo "run.sh: FAIL ($name)"; exit 1; }
 done
+
+# Drive both strobes in one cycle after reset, which must end in the lane's own error
+echo "run.sh: negative run, nz_valid and ld_valid high in one cycle after reset; it passes only if bcg_lane's check fires"
+if "$build/obj_p2s1/lane_tb" +script="$build/script.hex" +verilator+seed+"$seed" +both_strobes \
+    > "$build/run_both_strobes.log" 2>&1; then
+  tail -5 "$build/run_both_strobes.log"
+  echo "run.sh: FAIL (the negative run ended without an error)"
+  exit 1
+fi
+if ! grep -q "bcg_lane: nz_valid and ld_valid are high in one cycle" "$build/run_both_strobes.log"; then
+  tail -5 "$build/run_both_strobes.log"
+  echo "run.sh: FAIL (the negative run stopped, but not on the lane's strobe check)"
+  exit 1
+fi
+grep "nz_valid and ld_valid" "$build/run_both_strobes.log"
+echo "run.sh: negative run stopped on the strobe check as it must"
 echo "run.sh: PASS"

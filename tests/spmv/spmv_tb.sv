@@ -23,7 +23,7 @@ reg         rst_n = 1'b0;
 reg         start = 1'b0;
 reg         nz_valid = 1'b0;
 reg         nz_last = 1'b0;
-reg  [63:0] nz_data = 64'd0;
+reg  [63:0] slot_data = 64'd0;
 reg         gq_credit = 1'b0;
 reg         gr_valid = 1'b0;
 reg  [31:0] gr_data = 32'd0;
@@ -49,7 +49,7 @@ spmv_pipe #(
   .error     (error),
   .nz_valid  (nz_valid),
   .nz_last   (nz_last),
-  .nz_data   (nz_data),
+  .slot_data (slot_data),
   .nz_credit (nz_credit),
   .gq_valid  (gq_valid),
   .gq_col    (gq_col),
@@ -140,6 +140,8 @@ integer entries = 0;
 integer gathers_seen = 0;
 integer last_progress = 0;
 bit     done_before = 1'b0;
+bit     word_sent = 1'b0;
+reg [63:0] sent_word;
 
 // Gather network: requests in order, each with its earliest grant cycle
 integer request_column [0:15];
@@ -335,17 +337,23 @@ always @(negedge clk) begin
     stream_countdown = stream_countdown - 1;
   end
 
+  // Present last cycle's slot as the lane's input word register would
+  // The pipe takes the word one cycle after its strobe. In a cycle that follows no slot the
+  // word is random, because the lane's register then holds a load word or an old slot.
+  slot_data <= word_sent ? sent_word : {$urandom, $urandom};
+  word_sent = 1'b0;
+
   // Send one slot when a credit is held and the slot's gap has passed
   nz_valid <= 1'b0;
   nz_last <= 1'b0;
-  nz_data <= 64'hxxxxxxxxxxxxxxxx;
   if (streaming) begin
     if (gap_left > 0) begin
       gap_left = gap_left - 1;
     end else if (nz_credits > 0) begin
       nz_valid <= 1'b1;
       nz_last <= slot_table[slot_base + slot_index][64];
-      nz_data <= slot_table[slot_base + slot_index][63:0];
+      word_sent = 1'b1;
+      sent_word = slot_table[slot_base + slot_index][63:0];
       if (slot_index == 0) begin
         first_slot_cycle = cycle;
       end
