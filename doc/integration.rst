@@ -239,5 +239,4 @@ Known limits
 
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
 - The lane's outline is 1.3% under the floorplan's sizing rule, and the routed lane uses 52.3% of its core against the 53% target.
-- Each lane takes its 64-bit slice of the crossbar's ``lane_data`` bus twice, as ``nz_data`` and as ``ld_data``, and never reads ``nz_data[61:43]``. About 64 pins a lane, and the port registers behind them, carry nothing that the other port does not.
 - The cluster holds 3,762 hold buffers, 11.0% of its own 34,224 cells, and each lane 4,840 (9.8%). In the cluster, 2,803 sit before scan inputs and 948 between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival (``make hold-buffers``). The timing views contain them as they are.

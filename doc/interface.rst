@@ -310,18 +310,22 @@ The lane (``bcg_lane``) is hardened once and placed four times. All its ports ar
      - in, in, out
      - 1, 4, 4
      - The lane's four scan chains.
-   * - ``nz_valid``, ``nz_last``, ``nz_data``
+   * - ``in_data``
      - in
-     - 1, 1, 64
-     - Nonzero slot, last beat of the pass, slot as in MATRIX.
+     - 64
+     - Input word, a slot as in MATRIX under ``nz_valid`` or a vector load word under ``ld_valid``.
+   * - ``nz_valid``, ``nz_last``
+     - in
+     - 1, 1
+     - Nonzero slot on ``in_data``, last beat of the pass.
    * - ``nz_credit``
      - out
      - 1
      - One credit per slot taken from the lane's 8-entry input buffer.
-   * - ``ld_valid``, ``ld_sel``, ``ld_addr``, ``ld_data``
+   * - ``ld_valid``, ``ld_sel``, ``ld_addr``
      - in
-     - 1, 2, 8, 64
-     - Vector load word (0 b, 1 x0, 2 d), accepted only while the lane is idle.
+     - 1, 2, 8
+     - Vector load word on ``in_data`` (0 b, 1 x0, 2 d), accepted only while the lane is idle.
    * - ``cmd_valid``, ``cmd_op``, ``cmd_flags``
      - in
      - 1, 4, 4
@@ -370,6 +374,8 @@ The lane (``bcg_lane``) is hardened once and placed four times. All its ports ar
      - out
      - 4
      - Gather latency probe in cycles, held.
+
+``nz_valid`` and ``ld_valid`` must never be high in the same cycle, because both take their word from ``in_data``. The lane registers ``in_data`` only in a cycle with either strobe high, and both the slot buffer and the vector memory take the word from that register in the next cycle. A simulation of the lane's RTL stops with an error when both strobes are high in one cycle after reset.
 
 .. list-table:: Phase commands
    :header-rows: 1

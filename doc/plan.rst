@@ -238,7 +238,7 @@ The lane is sized by its routed utilization of 53%, counting cells, taps and SRA
    * - Gather banks
      - eight fakeram7_256x32, west column MY and east column R0 on either side of the crossbar, each lane's pair in its quadrant
    * - Lane pins
-     - 414 on M6 on the spine side and 10 on M5 on the channel side, every second free track, counted from the inner corner
+     - 350 on M6 on the spine side and 10 on M5 on the channel side, every second free track, counted from the inner corner
    * - NoC pins
      - 518 and ``clk`` on M5 on the spine's south edge, every second free track (96 nm), in the router's bit order
    * - Sideband and scan pins
