@@ -267,4 +267,4 @@ Every run that decided something has a record in this folder, named in the last 
      - same netlists and views as the rebuilt cluster
      - *Release 1.1 run*
 
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials* and *Hand-off views against both levels*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels* and *One lane input port: benches, survivors and coverage*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
