@@ -257,7 +257,7 @@ Every flip-flop is on a scan chain. Each lane carries four chains and the cluste
 
 Test patterns are applied by launch-on-capture. The tester shifts at 100 MHz with ``scan_en`` high, lowers ``scan_en`` and waits one full shift period, applies the launch and capture clock pulses with ``scan_en`` low, then raises ``scan_en`` and waits one full shift period again before the next shift. ``scan_en`` therefore never switches between two pulses at the functional rate, and it has one shift period (10 ns) to settle at every scan enable and clock-gate test enable. The launch and capture pulses time only functional paths, which the ``func`` mode covers at 900 MHz. The ``shift`` mode times ``scan_en`` as a scan input at the 10 ns period, in setup and hold, with 30% of the period outside the cluster and 60% outside a lane.
 
-No clock-gate enable depends on an input port in the same cycle. A gate's clock arrives ahead of its registers by the depth of its own subtree (about 160 ps at SS for 64 registers), and an input that keeps 65% of the period outside leaves no room for that. The NoC output stage therefore opens its gates on registered state, and ``m_axis_tready`` selects the held or the new beat at the registers' data inputs.
+No clock-gate enable of the cluster depends on a NoC input port in the same cycle. A gate's clock arrives ahead of its registers by the depth of its own subtree (about 160 ps at SS for 64 registers), and an input that keeps 65% of the period outside leaves no room for that. The NoC output stage therefore opens its gates on registered state, and ``m_axis_tready`` selects the held or the new beat at the registers' data inputs. A lane's input word, load and scalar gates do open on strobes at the lane's pins, which keep 40% of the period inside the lane, and sign-off times those enables at every corner.
 
 RTL freeze
 ----------
