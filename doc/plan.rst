@@ -262,7 +262,7 @@ No clock-gate enable of the cluster depends on a NoC input port in the same cycl
 RTL freeze
 ----------
 
-The RTL is frozen. The last changes came from the cluster's clock tree runs: the NoC output stage opens its clock gates on registered state, and ``m_axis_tready`` selects the held or the new beat (review row A4). A later RTL change needs a reason from a report, a review row or a failing test.
+The RTL is frozen. The last changes came from the cluster's clock tree runs: the NoC output stage opens its clock gates on registered state, and ``m_axis_tready`` selects the held or the new beat (review row A4). A later RTL change needs a reason from a report, a review row or a failing test. Release 1.2 changed the lane after the freeze for the reasons in review rows P1 to P5 and the open items of release 1.1: the lane takes its input word once, on ``in_data``, where ``nz_data`` and ``ld_data`` carried the same slice of the crossbar's bus, and registers it once for the SpMV pipe and the load path. The function, the cycles per iteration and the gather latency are unchanged.
 
 Clock trees
 -----------
