@@ -16,6 +16,7 @@ lane_view_dir := $(lane_dir)/views
 lane-cts: $(lane_dir)/7_cts.odb
 lane-global-route: $(lane_dir)/8_global_route.odb
 lane-detail-route: $(lane_dir)/9_detail_route.odb
+lane-eco: $(lane_dir)/10_eco.odb
 lane-finish: $(lane_dir)/final.gds
 lane-views: $(lane_view_dir)/bcg_lane_SS.lib $(lane_view_dir)/bcg_lane_FF.lib
 lane-backend: lane-finish lane-views
@@ -38,12 +39,23 @@ $(lane_dir)/stamps/detail_route: $(lane_dir)/8_global_route.odb FORCE
 $(lane_dir)/9_detail_route.odb: $(lane_dir)/stamps/detail_route
 	$(call run_stage,detail_route,$@,$(lane_env),$(openroad_route) flow/detail_route.tcl)
 
+# Hold repaired again on the routed and extracted wires, as in the cluster
+# With the scan chains ordered by clock leaf, a chain's first flop can lie far from its scan
+# input's port buffer, and the global-route estimate of that wire read 35 ps where the routed
+# wire gives 18 ps: scan_in[1] missed hold by 7.1 ps at SS after routing.
+$(lane_dir)/stamps/eco: $(lane_dir)/9_detail_route.odb FORCE
+	$(call content_stamp,$@,$< flow/eco.tcl flow/eco_apply.tcl $(lane_backend))
+
+$(lane_dir)/10_eco.odb: $(lane_dir)/stamps/eco
+	$(call run_stage,eco,$(lane_dir)/10_eco_cells.txt,$(lane_env),$(openroad) flow/eco.tcl)
+	$(call run_stage,eco_apply,$@,$(lane_env),$(openroad) flow/eco_apply.tcl)
+
 # The stream is written last, so the database, DEF, netlist and SPEF come with it
-$(lane_dir)/stamps/finish: $(lane_dir)/9_detail_route.odb FORCE
+$(lane_dir)/stamps/finish: $(lane_dir)/10_eco.odb FORCE
 	$(call content_stamp,$@,$< flow/finish.tcl $(lane_backend))
 
 $(lane_dir)/final.gds: $(lane_dir)/stamps/finish
-	$(call run_stage,finish,$@,$(lane_env),$(openroad) flow/finish.tcl)
+	$(call run_stage,finish,$@,$(lane_env) ROUTED_DB=10_eco.odb,$(openroad) flow/finish.tcl)
 
 $(lane_dir)/final.odb $(lane_dir)/final.v $(lane_dir)/final.spef: $(lane_dir)/final.gds
 
@@ -96,7 +108,7 @@ $(cluster_dir)/9_detail_route.odb: $(cluster_dir)/stamps/detail_route
 # Hold repaired again on the routed and extracted wires, by moving cells on the short paths
 # to a slower Vt of the same footprint, so that no wire changes
 # Routing moved the cluster's shortest scan and port paths by up to 11 ps past the margin
-# kept at global route. The lane keeps its hold margin through routing and has no such stage.
+# kept at global route.
 cluster-eco: $(cluster_dir)/10_eco.odb
 
 # The first step times the routed wires and lists the cells, and the second moves them on the

@@ -1,7 +1,7 @@
 # Routed hold repair (ECO), first step: choose the cells
 #
 # Hold is repaired at global route against estimated wires, and routing moved some of the
-# cluster's shortest paths by up to 11 ps. This step times the routed database on its
+# shortest paths by up to 11 ps in the cluster and 31 ps in the lane. This step times the routed database on its
 # extracted wires and slows each path that is short of hold by moving cells on it to a
 # slower Vt flavour of the same footprint (SLVT to LVT, LVT to RVT). No cell moves and no
 # pin changes shape, so the routing stays as it is. A first version inserted buffers and
