@@ -26,6 +26,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/global_
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists hold_repair_on_placement] && $hold_repair_on_placement} {
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports
 global_route -start_incremental

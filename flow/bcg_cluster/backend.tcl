@@ -35,6 +35,13 @@ set setup_margin 10
 set hold_margin 8
 set scan_input_hold_margin 15
 
+# Hold repair at global route on placement estimates
+# On the global-route estimate, the repair routes the nets of each new buffer again through
+# the router's congestion iterations. In release 1.2 the cluster had 122 endpoints under the
+# margin there and the repair had placed no buffer after 35 minutes. The repair here works on
+# placement estimates, and the routed repair closes what routing moves.
+set hold_repair_on_placement 1
+
 # Routing
 # The router clears what it can by about its 15th iteration, and later ones only repeat.
 set route_threads 8
