@@ -17,15 +17,15 @@ bcg_cluster,timed_endpoints,28923
 bcg_cluster,wire_length_um,305557
 bcg_lane,bench_cycles_per_iteration,10251
 bcg_lane,bench_gather_latency,5
-bcg_lane,cell_area_um2,6446.82
-bcg_lane,core_area_um2,23283.9
-bcg_lane,die_area_um2,23415.3
+bcg_lane,cell_area_um2,6028.99
+bcg_lane,core_area_um2,22321.2
+bcg_lane,die_area_um2,22439.2
 bcg_lane,excepted_endpoints,0
 bcg_lane,exceptions,1
-bcg_lane,hold_slack_ns,0.003406
+bcg_lane,hold_slack_ns,0.003549
 bcg_lane,period_ns,1.111
-bcg_lane,power_mw,57.3023
-bcg_lane,setup_slack_ns,0.032419
-bcg_lane,synth_cells,43289
-bcg_lane,timed_endpoints,29795
-bcg_lane,wire_length_um,313433
+bcg_lane,power_mw,57.0634
+bcg_lane,setup_slack_ns,0.024506
+bcg_lane,synth_cells,42643
+bcg_lane,timed_endpoints,29573
+bcg_lane,wire_length_um,305572
