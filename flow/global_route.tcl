@@ -27,13 +27,23 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/global_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists hold_repair_on_placement] && $hold_repair_on_placement} {
+
+    # Repair hold on placement estimates and route the whole level again
+    # The router's incremental mode knows no net made outside it, and legalizing the new
+    # buffers then stopped it with a crash.
     estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin
+    buffer_bare_ports
+    detailed_placement
+    global_route -congestion_iterations 100 -verbose \
+        -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+    buffer_bare_ports
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
 }
-repair_timing -hold -hold_margin $hold_margin
-buffer_bare_ports
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
 
 # Check antennas
 # The kit's technology LEF gives no antenna rules and its libraries no diode, so there is
