@@ -36,7 +36,16 @@ if {[info exists hold_repair_on_placement] && $hold_repair_on_placement} {
     buffer_bare_ports
     detailed_placement
     global_route -congestion_iterations 100 -verbose \
-        -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
+        -congestion_report_file $build_dir/reports/global_route_congestion_hold.rpt
+
+    # Repair setup again on the new routes
+    # Routed again in full, the cluster read 8.8 ps short of setup at SS where the repair had
+    # left it at +4.0 ps.
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_timing.rpt
 } else {
     repair_timing -hold -hold_margin $hold_margin
     buffer_bare_ports
