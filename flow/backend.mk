@@ -3,7 +3,7 @@
 # Detailed routing runs on 8 threads, every other stage on 4
 openroad_route := openroad -no_init -threads 8 -exit
 
-backend_common := flow/backend.tcl flow/platform.tcl flow/load.tcl flow/scan_reorder.tcl flow/noc_hold.tcl
+backend_common := flow/backend.tcl flow/platform.tcl flow/load.tcl flow/scan_reorder.tcl flow/noc_hold.tcl flow/rail_cut.tcl
 
 .PHONY: lane-cts lane-global-route lane-detail-route lane-finish lane-views lane-backend \
 	cluster-cts cluster-global-route cluster-detail-route cluster-eco cluster-finish \

@@ -153,15 +153,25 @@ module bcg_lane #(
 
 `ifndef SYNTHESIS
   // The cluster sends a slot or a vector word in a cycle, never both, since they share in_data
-  // The check starts once the lane has seen its reset, since the strobes' registers in the
-  // cluster hold any value before theirs.
-  reg reset_seen = 1'b0;
+  // The check starts once the local reset has been low for 4 cycles, the shortest reset at the
+  // pin. Before that the reset stages and the strobes' registers in the cluster hold any value
+  // from power-up, and a gate-level run from random values showed both strobes high there.
+  reg [2:0] reset_cycles = 3'd0;
+  reg       reset_seen = 1'b0;
 
   always @(posedge clk) begin
     if (!local_rst_n) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen && nz_valid && ld_valid) begin
-      $error("bcg_lane: nz_valid and ld_valid are high in one cycle");
+      if (reset_cycles != 3'd4) begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+      if (reset_cycles >= 3'd3) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
+      if (reset_seen && nz_valid && ld_valid) begin
+        $error("bcg_lane: nz_valid and ld_valid are high in one cycle");
+      end
     end
   end
 `endif
