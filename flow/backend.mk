@@ -52,7 +52,7 @@ $(lane_dir)/10_eco.odb: $(lane_dir)/stamps/eco
 
 # The stream is written last, so the database, DEF, netlist and SPEF come with it
 $(lane_dir)/stamps/finish: $(lane_dir)/10_eco.odb FORCE
-	$(call content_stamp,$@,$< flow/finish.tcl flow/rail_cut.tcl $(lane_backend))
+	$(call content_stamp,$@,$< flow/finish.tcl $(lane_backend))
 
 $(lane_dir)/final.gds: $(lane_dir)/stamps/finish
 	$(call run_stage,finish,$@,$(lane_env) ROUTED_DB=10_eco.odb,$(openroad) flow/finish.tcl)
@@ -122,7 +122,7 @@ $(cluster_dir)/10_eco.odb: $(cluster_dir)/stamps/eco
 
 # The lane's stream is merged into the cluster's
 $(cluster_dir)/stamps/finish: $(cluster_dir)/10_eco.odb $(lane_dir)/final.gds FORCE
-	$(call content_stamp,$@,$< $(lane_dir)/final.gds flow/finish.tcl flow/rail_cut.tcl $(cluster_backend))
+	$(call content_stamp,$@,$< $(lane_dir)/final.gds flow/finish.tcl $(cluster_backend))
 
 $(cluster_dir)/final.gds: $(cluster_dir)/stamps/finish
 	$(call run_stage,finish,$@,$(cluster_backend_env) ROUTED_DB=10_eco.odb,$(openroad) flow/finish.tcl)

@@ -7,9 +7,6 @@ set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "9_det
 read_stage $routed_db
 set block [ord::get_db_block]
 
-# Take the M2 rails back from macro edges
-source flow/rail_cut.tcl
-
 # Fill every free site
 # Decap cells carry M1 shapes that can break spacing to wires already routed, so only plain
 # fillers go in after routing.
