@@ -39,14 +39,14 @@ The constraints in ``constraints/`` are the sources. They place the port budgets
      - ``bcg_cluster``
      - ``bcg_lane``
    * - SS
-     - ``u_noc_rx/pin_data[18]/CLK``
-     - ``u_memory/read_b_source[3]/CLK``
+     - ``u_noc_rx/skid_data_0[71]/CLK``
+     - ``u_control/pw_data[16]/CLK``
    * - TT
-     - ``u_sequencer/sc_sel[1]/CLK``
-     - ``u_control/omega[16]/CLK``
+     - ``u_noc_tx/g_lane[0].entry_3[62]/CLK``
+     - ``u_spmv/buffer[3].entry[31]/CLK``
    * - FF
-     - ``u_reduction/u_pair_adder/y[7]/CLK``
-     - ``u_spmv/partial[3].sum[17]/CLK``
+     - ``u_noc_tx/m_axis_tdata[131]/CLK``
+     - ``u_spmv/buffer[3].entry[40]/CLK``
 
 Outline and pins
 ----------------
@@ -58,7 +58,7 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 343.926 x 336.150 um (115,611 um²), origin at the lower left corner
+     - 337.716 x 329.400 um (111,244 um²), origin at the lower left corner
    * - NoC streams and ``clk``
      - M5, on the south edge, in the router's bit order
    * - Sideband, ``rst_n`` and scan
@@ -84,19 +84,19 @@ The cluster has one clock, ``core_clk`` on ``clk``, at 1.111 ns in the functiona
      - TT
      - FF
    * - ``bcg_cluster``, from its ``clk`` port
-     - 391.3 ps
-     - 290.8 ps
-     - 233.5 ps
+     - 378.6 ps
+     - 282.2 ps
+     - 227.4 ps
    * - ``bcg_lane``, from its ``clk`` pin
-     - 244.5 ps
-     - 186.2 ps
-     - 152.3 ps
+     - 238.0 ps
+     - 180.4 ps
+     - 147.0 ps
 
-The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 51 ps earlier at SS (392.6 and 341.1 ps) and 27 ps earlier at FF (233.0 and 205.8 ps), as ``make views-check`` reports.
+The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals, *Release 1.2 run*). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 49 ps earlier at SS (379.6 and 330.3 ps) and 28 ps earlier at FF (227.8 and 199.5 ps), as ``make views-check`` reports (*Release 1.2 run*).
 
 The timing views contain the same relationship as setup and hold arcs referred to the pin, with the derates (see *Timing views* below).
 
-Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (14.3 ps at the worst, at SS, *Release 1.1 run*).
+Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (14.3 ps at the worst, at SS, on the release 1.1 layout, *Release 1.1 run*).
 
 Timing views
 ------------
@@ -104,11 +104,11 @@ Timing views
 The Liberty views are written by OpenROAD's ``write_timing_model`` from the finished level on its extracted wires, one corner a session, in the functional mode with ``scan_en`` free, so they serve both modes. Use them to place the cluster and plan the chip's clock and NoC wiring, and sign off the chip with the cluster's netlist and extracted wires (and the lane's, once for each of ``u_lane0`` to ``u_lane3``), as ``make flat-timing`` does.
 
 - Each setup and hold arc carries the level's 5% derates, measured port by port, because a derate that you set does not change a check arc. Apply your own derates as usual. They derate the clock-to-output arcs, which are written underated.
-- The output tables hold no port load. Your load is added at the level's last driver, not at the end of its port wire, so an output with a long port wire reads up to 9.7 ps of setup too early at the specified 3 fF (the cluster's ``scan_out[8]`` to ``scan_out[15]``), and about 3 ps/fF more at a larger load.
-- Each output holds one clock-to-output delay a transition, the late one, so hold at an output reads better through the view than on the level by up to 21 ps at SS, 14 ps at TT and 11 ps at FF.
-- ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock arrival with the derates, a lane's registers included (307.1 and 444.5 ps rise at SS on the cluster).
+- The output tables hold no port load. Your load is added at the level's last driver, not at the end of its port wire, so an output with a long port wire reads up to 9.5 ps of setup too early at the specified 3 fF (the cluster's ``scan_out[8]`` to ``scan_out[15]``). A larger load adds about 3 ps/fF, as measured on the release 1.0 layout.
+- Each output holds one clock-to-output delay a transition, the late one, so hold at an output reads better through the view than on the level by up to 19.2 ps at SS, 13.8 ps at TT and 10.9 ps at FF.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock arrival with the derates, a lane's registers included (297.5 and 434.3 ps rise at SS on the cluster).
 
-``make views-check`` times both levels both ways, in both modes at SS, TT and FF, against the same port budgets counted from the same reference register, and compares the worst slack of every port and every port group (*Hand-off views against both levels*). A positive difference means that the view promises more slack than the level has. The cluster's groups in the functional mode, in ps:
+``make views-check`` times both levels both ways, in both modes at SS, TT and FF, against the same port budgets counted from the same reference register, and compares the worst slack of every port and every port group (*Hand-off views against both levels*). A positive difference means that the view promises more slack than the level has. The cluster's groups in the functional mode, in ps (*Release 1.2 run*):
 
 .. list-table::
    :header-rows: 1
@@ -121,54 +121,54 @@ The Liberty views are written by OpenROAD's ``write_timing_model`` from the fini
      - Hold, view
    * - NoC inputs
      - SS
-     - 17.9
-     - 18.1 (+0.2)
-     - 30.7
-     - 30.7 (0.0)
+     - 27.6
+     - 27.9 (+0.2)
+     - 29.2
+     - 29.2 (0.0)
    * - NoC inputs
      - FF
-     - 157.3
-     - 157.3 (0.0)
-     - 7.5
-     - 7.5 (0.0)
+     - 155.6
+     - 155.6 (0.0)
+     - 4.4
+     - 4.4 (0.0)
    * - NoC outputs
      - SS
      - 166.6
-     - 168.2 (+1.5)
-     - 94.5
-     - 111.2 (+16.7)
+     - 168.0 (+1.4)
+     - 77.6
+     - 93.5 (+15.9)
    * - NoC outputs
      - FF
-     - 257.7
-     - 259.8 (+2.1)
-     - 44.5
-     - 52.0 (+7.5)
+     - 260.8
+     - 263.2 (+2.3)
+     - 39.8
+     - 47.2 (+7.4)
    * - Sideband and ``rst_n``
      - SS
-     - 311.7
-     - 319.4 (+7.7)
-     - 37.6
-     - 37.6 (0.0)
+     - 273.5
+     - 280.9 (+7.4)
+     - 32.7
+     - 32.7 (0.0)
    * - Sideband and ``rst_n``
      - FF
-     - 403.0
-     - 410.3 (+7.3)
-     - 23.4
-     - 23.4 (0.0)
+     - 374.6
+     - 382.3 (+7.7)
+     - 20.5
+     - 20.5 (0.0)
    * - Scan
      - SS
-     - −38.6
-     - −38.6 (0.0)
-     - 19.0
-     - 19.0 (0.0)
+     - −14.4
+     - −14.4 (0.0)
+     - 2.1
+     - 2.1 (0.0)
    * - Scan
      - FF
-     - 289.6
-     - 289.6 (0.0)
-     - 11.4
-     - 11.4 (0.0)
+     - 281.4
+     - 281.4 (0.0)
+     - 10.8
+     - 10.8 (0.0)
 
-The scan rows of the functional mode include the paths from ``scan_en`` at 900 MHz, which no mode times (see *Scan*). If you time the cluster from its views, keep 10 ps of setup margin at its outputs, and 21 ps of hold margin at its outputs at SS and 11 ps at FF. The inputs need none.
+The scan rows of the functional mode include the paths from ``scan_en`` at 900 MHz, which no mode times (see *Scan*). If you time the cluster from its views, keep 10 ps of setup margin at its outputs, and 21 ps of hold margin at its outputs at SS and 11 ps at FF, which is the views check's tolerance. The inputs need none.
 
 Port budgets
 ------------
@@ -200,14 +200,14 @@ Reset
 Scan
 ----
 
-The cluster has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``: 16 from the lanes (1,398 or 1,399 flops each) and 4 of its own (1,298 or 1,299), 27,567 flops in all. ``scan_en`` high selects shift, and the shift mode is timed at 100 MHz. The ASAP7 scan flop has only an inverted output, so data inverts at every stage of a chain. Clock gates open while ``scan_en`` is high.
+The cluster has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``: 16 from the lanes (1,387 flops each) and 4 of its own (1,298 or 1,299), 27,387 flops in all. ``scan_en`` high selects shift, and the shift mode is timed at 100 MHz. The ASAP7 scan flop has only an inverted output, so data inverts at every stage of a chain. Clock gates open while ``scan_en`` is high.
 
-Patterns are applied by launch-on-capture. Functional sign-off holds ``scan_en`` low, and shift sign-off leaves it free as a scan input at the 10 ns shift period, timed in setup and hold at SS, TT and FF into every scan enable and clock-gate test enable (+6.16 ns of setup and +45.4 ps of hold at the worst, *Release 1.1 run*). The chip must therefore guarantee the following at ``scan_en``:
+Patterns are applied by launch-on-capture. Functional sign-off holds ``scan_en`` low, and shift sign-off leaves it free as a scan input at the 10 ns shift period, timed in setup and hold at SS, TT and FF into every scan enable and clock-gate test enable (+6.17 ns of setup and +60.4 ps of hold at the worst, *Release 1.2 run*). The chip must therefore guarantee the following at ``scan_en``:
 
 - It is launched by ``core_clk`` and reaches the cluster's port within 3 ns (30% of the shift period) after the cluster's mean register clock arrival, and not before that arrival, with the specified driver.
 - It changes only between a shift and a capture, and it is held for one whole shift period (10 ns) before the next clock edge, so it never switches between two pulses at the functional rate.
 
-The paths from ``scan_en`` are not closed at 900 MHz. In the flow's own report, with ``scan_en`` free at the functional period, they miss setup by up to 144 ps at SS, so a launch-on-shift scheme would need them closed first.
+The paths from ``scan_en`` are not closed at 900 MHz. In the flow's own report, with ``scan_en`` free at the functional period, they miss setup by up to 54 ps at SS (*Release 1.2 run*), so a launch-on-shift scheme would need them closed first.
 
 Power
 -----
@@ -220,23 +220,22 @@ Power
      - Value
      - Run
    * - Workload power at TT, with the four lanes
-     - 273.2 mW
+     - 273.2 mW, on the release 1.1 layout
      - *Release 1.1 run*
    * - Lane workload power at TT
-     - 57.3 mW
-     - *Lane sign-off run*, fourth run
+     - 57.1 mW
+     - *Release 1.2 run*
    * - Static drop, cluster grid
-     - 1.65% on VDD, 1.49% on VSS, against 2%
+     - 1.65% on VDD, 1.49% on VSS, against 2%, on the release 1.1 layout
      - *Release 1.1 run*
    * - Static drop, lane grid
      - 0.20% on each rail, against 1%
-     - *Lane sign-off run*, fourth run
+     - *Release 1.2 run*
 
-The cluster's drop was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*, on the release 1.0 layout). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
+The cluster's drop of release 1.1 was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*, on the release 1.0 layout). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
 
 Known limits
 ------------
 
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
-- The lane's outline is 1.3% under the floorplan's sizing rule, and the routed lane uses 52.3% of its core against the 53% target.
-- The cluster holds 3,762 hold buffers, 11.0% of its own 34,224 cells, and each lane 4,840 (9.8%). In the cluster, 2,803 sit before scan inputs and 948 between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival (``make hold-buffers``). The timing views contain them as they are.
+- The cluster holds 557 hold buffers, 1.8% of its own 31,022 cells, and each lane 680 (1.5% of 44,276). In the cluster, 435 sit between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival. They stand on 258 inputs, at most two at one input. Of the others, 94 sit between registers and 28 on scan links. In each lane, 541 sit behind input ports other than scan, 79 on scan links, 55 between registers and 5 behind scan input ports (``make hold-buffers``, *Release 1.2 run*). The timing views contain them as they are.
