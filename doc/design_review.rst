@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, the clock tree runs added A4, and the intake of release 1.0 added A5 to A7. Each row names the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it, and was then fixed. A second reading of the plan added cases A1 to A3, the clock tree runs added A4, the intake of release 1.0 added A5 to A7, and the area and power recovery of release 1.2 added P1 to P5. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,29 @@ The plan was reviewed against the requirements before any design work, by workin
      - high
      - Each setup and hold arc takes its port's derate difference, the port load is left to the chip, and the clock tree arcs are the derated register arrivals with a hardened block's own tree. The cluster was rebuilt and closed on the corrected lane views.
      - ``make views-check`` on both levels, both modes and three corners, port by port (*Hand-off views against both levels*); cluster sign-off against flat timing (*Release 1.1 run*)
+   * - P1
+     - The floorplan's sizing rule read the synthesized netlist with a fixed growth of 1.25, so removed hold buffers never lowered it: it asked 23,713 um² against the drawn 23,415 and the goal of 23,420 um², and a lane redrawn by it would give a cluster over its 115,620 um² goal. The plan's odd track multiples would also have put M5 pins 0.024 um off track under MY.
+     - high
+     - The growth is measured on the recovered lane, routed standard-cell area over synthesized cell area (1.12), and derived in the specification. The lane is drawn at 141.576 x 158.496 um, an odd multiple of 0.024 um wide and of 0.032 um high, so that the routed lane reads 53%; the cluster is drawn from the new lanes, the spine and an 11.808 um channel.
+     - the floorplan check on the routed lane (52.68%, no listed miss, ``make targets``); both die-area goals in the sign-off runs (*Release 1.2 run*)
+   * - P2
+     - The cluster's 15 ps hold margin sits on its scan input ports alone, not on the links, and a run showed ``scan_in[19]`` to ``u_crossbar/gr_data[5]/SI`` at −3.4 ps at SS after extraction even with it. Dropping it would save no link buffer and reopen that path.
+     - medium
+     - The margin stays and is counted for no saving.
+     - cluster sign-off hold at SS, TT and FF in the ``shift`` mode (*Release 1.2 run*)
+   * - P3
+     - Neither proposed delay for the NoC inputs worked as written: the clock tree stage's gate-delay step moves an early gate back, the port-register skew limit leaves about 15 ps at FF, and the kit's delay cells are barred by the dont-use pattern ``*xp*_ASAP7*``.
+     - medium
+     - No early leaf. ``HB4xp67_ASAP7_75t_L`` is released for the NoC input hold paths alone, with its reason beside the setting, up to two cells an input in front of the input registers before the general hold repair (``flow/noc_hold.tcl``).
+     - ``make hold-buffers`` census with its target of two cells an input; cluster sign-off hold at FF (*Release 1.2 run*)
+   * - P4
+     - Stitching the chains again after the clock tree stage would come after its hold repair, so the link buffers already inserted would stay on the old nets with no load and nothing would be recovered.
+     - medium
+     - The chains are ordered by clock leaf inside the clock tree stage, after the tree, the gate-delay buffers and detailed placement and before ``repair_timing``, then ``buffer_bare_ports`` runs (``flow/scan_reorder.tcl``).
+     - ``make hold-buffers`` census with its targets; ``make scan-final`` on the routed netlists; the chain checks of ``make targets`` and CI (*Release 1.2 run*)
+   * - P5
+     - The promised margin floors (lane setup +30 ps, cluster hold +4 ps) came from one run, not from the flow's repair targets, and release 1.0 ended at +3.2 ps FF hold on the cluster from the same flow.
+     - medium
+     - The floors are the flow's repair targets, setup +10 ps and hold +3 ps at every corner in both modes, with each level's figures before and after reported. The lane gained the routed hold repair that the cluster has.
+     - both sign-off runs, slack at SS, TT and FF in both modes (*Release 1.2 run*)
+

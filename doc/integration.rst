@@ -96,7 +96,7 @@ The figures are the view sessions' own (``build/*/views/*.latency``, mean late a
 
 The timing views contain the same relationship as setup and hold arcs referred to the pin, with the derates (see *Timing views* below).
 
-Every NoC port register keeps its clock arrival within 30 ps of the mean, which sign-off checks at each corner (14.3 ps at the worst, at SS, on the release 1.1 layout, *Release 1.1 run*).
+Sign-off holds every NoC port register's clock arrival to 55.6 ps of the mean at each corner. On the release 1.2 layout the widest is 33.8 ps at SS (``u_noc_rx/skid_data_0[12]``, 23.6 ps at TT, 18.3 ps at FF), over the 30 ps that the specification states and release 1.1 kept (14.3 ps). The cause was not traced (*Release 1.2 run*).
 
 Timing views
 ------------
@@ -220,22 +220,23 @@ Power
      - Value
      - Run
    * - Workload power at TT, with the four lanes
-     - 273.2 mW, on the release 1.1 layout
-     - *Release 1.1 run*
+     - 272.0 mW with its four lanes
+     - *Release 1.2 run*
    * - Lane workload power at TT
      - 57.1 mW
      - *Release 1.2 run*
    * - Static drop, cluster grid
-     - 1.65% on VDD, 1.49% on VSS, against 2%, on the release 1.1 layout
-     - *Release 1.1 run*
+     - 1.45% on VDD, 1.63% on VSS, against 2%
+     - *Release 1.2 run*
    * - Static drop, lane grid
      - 0.20% on each rail, against 1%
      - *Release 1.2 run*
 
-The cluster's drop of release 1.1 was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*, on the release 1.0 layout). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
+The cluster's drop was computed with ideal supplies along all 32 M9 straps of each rail, and your grid must feed every M9 strap along its length. The M8 and M9 mesh spreads little current sideways, so bumps alone do not hold the cluster's 2% share: fed at 110 points a rail (32 um apart) the drop was 2.27%, and at 36 points (54 um apart) 3.30% (*Hand-off views and power-feed trials*, on the release 1.0 layout). With any other feed, analyse the drop again with your feed points. The SRAM models have typical timing only and no power of their own, so the SRAM power (3 mW per 256x64 and 2 mW per 256x32 macro at full activity) and the drop figures are estimates.
 
 Known limits
 ------------
 
+- Two gather banks, ``u_bank2`` and ``u_bank6``, stand with their lower edges 9 nm over the VDD follow-pin rail at y 170.640 um, on M1 and M2. Sign-off counts them as two shorts to the banks' obstructions and the cluster is not signed off; the banks are to stand one M4 track higher.
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
 - The cluster holds 557 hold buffers, 1.8% of its own 31,022 cells, and each lane 680 (1.5% of 44,276). In the cluster, 435 sit between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival. They stand on 258 inputs, at most two at one input. Of the others, 94 sit between registers and 28 on scan links. In each lane, 541 sit behind input ports other than scan, 79 on scan links, 55 between registers and 5 behind scan input ports (``make hold-buffers``, *Release 1.2 run*). The timing views contain them as they are.

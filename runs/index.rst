@@ -267,4 +267,14 @@ Every run that decided something has a record in this folder, named in the last 
      - same netlists and views as the rebuilt cluster
      - *Release 1.1 run*
 
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels* and *One lane input port: benches, survivors and coverage*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+   * - both levels, release 1.2 (one lane port, scan by clock leaf, lane at 53%)
+     - bcg_lane, bcg_cluster
+     - GDS, views, sign-off runs: PASS (``--release``), OPEN (two rail shorts)
+     - +24.5 ps, +14.6 ps
+     - 0
+     - +3.5 ps, +3.2 ps
+     - 0
+     - 0 router markers, DRC sample clean; 2 shorts to bank obstructions
+     - 44,276 and 31,022 cells, 680 and 557 hold cells; 57.06 and 272.0 mW
+     - *Release 1.2 run*
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels* *One lane input port: benches, survivors and coverage* and *Release 1.2 run*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.

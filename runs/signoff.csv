@@ -1,20 +1,20 @@
 name,figure,value
 bcg_cluster,bench_cycles_per_iteration,10251
 bcg_cluster,bench_gather_latency,5
-bcg_cluster,cell_area_um2,4661.77
-bcg_cluster,core_area_um2,115353
-bcg_cluster,die_area_um2,115611
-bcg_cluster,die_aspect_height,0.97739
-bcg_cluster,die_aspect_width,1.02313
+bcg_cluster,cell_area_um2,4436.97
+bcg_cluster,core_area_um2,110990
+bcg_cluster,die_area_um2,111244
+bcg_cluster,die_aspect_height,0.975376
+bcg_cluster,die_aspect_width,1.02525
 bcg_cluster,excepted_endpoints,0
 bcg_cluster,exceptions,1
-bcg_cluster,hold_slack_ns,0.004369
+bcg_cluster,hold_slack_ns,0.003159
 bcg_cluster,period_ns,1.111
-bcg_cluster,power_mw,273.161
-bcg_cluster,setup_slack_ns,0.010399
+bcg_cluster,power_mw,272.008
+bcg_cluster,setup_slack_ns,0.014609
 bcg_cluster,synth_cells,28323
-bcg_cluster,timed_endpoints,28923
-bcg_cluster,wire_length_um,305557
+bcg_cluster,timed_endpoints,28563
+bcg_cluster,wire_length_um,294842
 bcg_lane,bench_cycles_per_iteration,10251
 bcg_lane,bench_gather_latency,5
 bcg_lane,cell_area_um2,6028.99

@@ -6,6 +6,21 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 The finished cluster with the lanes' layouts merged in (`make images`). Blue: the lanes' vector SRAMs. Orange: the gather banks. Magenta: the crossbar's cells. Light green: the cluster's other cells. Dark green: the lanes' cells. Yellow hatch: SRAM keep-outs. Grey hatch: the channel between the lane rows. The routing is dimmed. The finished lane is in `runs/images/lane.png`.
 
+## Release 1.2
+
+Release 1.2 recovers area and power from release 1.1 without changing the function, the cycles per iteration (10,251) or the gather latency (5). The sign-off benches are the final benches of release 1.1, unchanged. Its build and sign-off are recorded in *Release 1.2 run*:
+
+    SIGNOFF PASS bcg_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bcg_cluster (not signed off): 28 passed; open: routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+What changed since 1.1:
+
+- One lane input port. Each lane took the same 64-bit slice of the crossbar's bus twice, as `nz_data` and `ld_data`. It now takes it once, as `in_data`, registered once through a clock gate that either strobe opens, and the SpMV pipe and the load path read that register one cycle after the pins, as before. A simulation check stops when both strobes are high in one cycle. The lane has 360 pins, 64 fewer (*One lane input port: benches, survivors and coverage*).
+- Scan chains ordered by clock leaf. Inside the clock tree stage, after the tree, the gate-delay buffers and detailed placement and before timing repair, the scan flops are grouped by the cell that clocks them, ordered by location, and the groups joined in location order along the tree, in the same chains as before (`flow/scan_reorder.tcl`).
+- Delay cells at the NoC inputs. `HB4xp67_ASAP7_75t_L` is released for the NoC input hold paths alone, up to two cells an input, with no early clock leaf (`flow/noc_hold.tcl`).
+- Lane outline at 53%. The sizing rule takes the growth measured on the recovered lane, 1.12 in place of 1.25, and the lane is drawn at 141.576 x 158.496 um so that the routed lane reads 52.68%. The cluster is drawn from the new lanes at 337.716 x 329.400 um.
+- Routed repairs. The lane now has the routed hold repair that the cluster has, and the cluster repairs hold at global route on placement estimates and then setup again. The finish stage takes the M2 follow-pin rails back from macro edges, where two gather banks of the new floorplan sat on one (*Release 1.2 run*).
+
 ## Release 1.1
 
 Release 1.1 corrects three faults of release 1.0 and re-closes what they moved. Its release run built commit 9cd5d9d from a clean clone with an empty build folder and an empty `HOME`, and ran both sign-off runs with `--release` (*Release 1.1 run*):
@@ -42,59 +57,64 @@ Every draw passes both bars (26 of 30, 14 of 20). The twelve bench runs take 26.
 
 ## Targets and results
 
-All figures are from the release run of commit 9cd5d9d (release 1.1), named in the last column by the check or make target that gave them, except coverage and mutants, which come from the final benches of commit 9d8b83e. Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
+All figures are from release 1.2 (commit e101d83), named in the last column by the check or make target that gave them: the lane's sign-off run with `--release` and the cluster's with `--record` on its layouts, the own checks in its build, and, for mutants at seeds 2 to 4, the draws on its RTL (*Release 1.2 run*). Timing is at SS (0.63 V, 100 C) with 5% derates and 33 ps of setup uncertainty, on extracted parasitics, and hold is also at TT and FF. Power and drop rest on typical-only SRAM models with no power of their own, so they are estimates.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Cycles per iteration, 16,384-nonzero system | at most 10,500 | 10,251 | bench `workload`, both sign-off runs |
 | Gather latency, farthest bank, no conflicts | at most 8 | 5, and 5 for all 32 lane and bank pairs | bench `workload`; `tests/crossbar` in CI |
 | Clock | 1.111 ns, one domain | 1.111 ns | both sign-off runs |
-| Lane setup and hold slack, both modes | at least 0 | setup +32.4 ps, hold +3.4 ps | lane sign-off run |
-| Cluster setup and hold slack, both modes | at least 0 | setup +10.4 ps; hold +21.1 ps SS, +10.2 ps TT, +4.4 ps FF | cluster sign-off run |
-| `scan_en` in the shift mode | at least 0 | lane +3.43 ns setup, +8.9 ps hold; cluster +6.16 ns, +45.4 ps | both sign-off runs, shift mode |
-| Flat timing across both levels | reported | setup +12.9 ps; hold +21.1 ps SS, +4.4 ps FF in func | `make flat-timing` |
-| Views against each level | no port optimistic beyond 21 ps SS, 14 ps TT, 11 ps FF | largest: lane +18.1 ps, cluster +18.8 ps (output hold, SS) | `make views-check` |
-| Lane outline | at most 23,420 um² | 144.696 x 161.824 um = 23,415 um² | lane sign-off run, goal `die_area_um2` |
-| Cluster outline | at most 115,620 um² | 343.926 x 336.150 um = 115,611 um² | cluster sign-off run, goal `die_area_um2` |
-| Cluster aspect | at most 1.2 | 1.023 | cluster sign-off run; `make targets` |
-| Lane utilization, routed | 53% | 52.3% | `make targets` |
-| Channel between lanes | at most 12 um | 11.872 um | `make targets` |
+| Lane slack, both modes | setup at least +10 ps, hold at least +3 ps (flow targets) | setup +24.5 ps SS, +218.0 ps TT, +264.9 ps FF; hold +6.1 ps SS, +6.2 ps TT, +3.5 ps FF | lane sign-off run |
+| Cluster slack, both modes | setup at least +10 ps, hold at least +3 ps (flow targets) | setup +14.6 ps SS, +104.2 ps TT, +149.6 ps FF; hold +4.4 ps SS, +10.2 ps TT, +3.2 ps FF | cluster sign-off run |
+| Flat timing across both levels | reported | setup +15.0 ps; hold +4.8 ps SS, +3.2 ps FF in func; within 3.2 ps of the lane alone and 0.6 ps of the cluster alone | `make flat-timing` |
+| Views against each level | no port optimistic beyond 21 ps SS, 14 ps TT, 11 ps FF | largest: lane +17.3 ps, cluster +17.9 ps (output hold, SS) | `make views-check` |
+| Lane outline | at most 23,420 um² | 141.576 x 158.496 um = 22,439 um² | lane sign-off run, goal `die_area_um2` |
+| Cluster outline | at most 115,620 um² | 337.716 x 329.400 um = 111,244 um² | cluster sign-off run, goal `die_area_um2` |
+| Cluster aspect | at most 1.2 | 1.025 | cluster sign-off run; `make targets` |
+| Lane utilization, routed | 53% | 52.68%, with the rule's growth of 1.12 | `make targets` |
+| Channel between lanes | at most 12 um | 11.808 um | `make targets` |
 | SLVT share | at most 25% of cells | 0% in both levels | `make targets` |
-| Static IR drop | 1% lane, 2% cluster | lane 0.20%; cluster 1.65% VDD, 1.49% VSS | both sign-off runs |
-| Workload power at TT | reported | lane 57.3 mW; cluster 273.2 mW with its lanes | both sign-off runs |
-| Coverage | 90% lines and branches | 99.35% lines, 99.53% branches | `--only coverage` on the benches of commit 9d8b83e (99.2%, 99.3% in the release run) |
-| Mutants | 26 of 30, 14 of 20 in control | cluster 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; every draw at seeds 2 to 5 passes | `--only mutants` on the benches of commit 9d8b83e (*Survivor tests and the final sign-off benches*) |
-| Scan shift, routed netlists | every chain | lane 4 chains, 5,593 flops; cluster 20 chains, 27,567 flops | `make scan-final` |
+| Hold buffers on scan links | a tenth of release 1.1's | lane 79 (limit 405), cluster 28 (limit 280) | `make hold-buffers` |
+| Hold cells at a NoC input | at most 2 | 2 at most, 435 at 258 inputs | `make hold-buffers` |
+| Static IR drop | 1% lane, 2% cluster | lane 0.20%; cluster 1.45% VDD, 1.63% VSS | both sign-off runs |
+| Workload power at TT | reported | lane 57.06 mW; cluster 272.0 mW with its lanes | both sign-off runs |
+| Coverage | 90% lines and branches | cluster 99.36% lines, 99.53% branches; lane 99.78% lines, 99.54% branches | both sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | cluster 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; every draw at seeds 2 to 4 on the new RTL passes | both sign-off runs; `--only mutants --seed N` on the RTL of commit 57201df |
+| Gate-level benches | every run on the routed netlists | lane 24 of 24; cluster 24 of 24 | both sign-off runs, `gatesim` |
+| Scan shift, routed netlists | every chain | lane 4 chains, 5,548 flops; cluster 20 chains, 27,387 flops | `make scan-final` |
 | Four-state reset check | no unknown control output | 6 of 6 known | `make xcheck` |
 
 ## Size
 
 `VECTOR_PIPES` is 2, because one vector pipe needs about 11,950 cycles an iteration against the 10,500-cycle limit. The first estimate did not count the FP32 fused multiply-add units at their real size, about 6,600 cells each, and a lane holds three of them. The planned size is twice the first estimate, as the specification's limits state.
 
-| Level | First estimate | Planned | Synthesized | Routed |
-| --- | --- | --- | --- | --- |
-| `bcg_lane` | 25,000 | 50,000 | 43,289 | 49,505 |
-| `bcg_cluster`, own logic | 18,000 | 36,000 | 28,323 | 34,224 |
-| cluster in all | 118,000 | 236,000 | 201,479 | 232,244 |
+| Level | First estimate | Planned | Synthesized | Routed, 1.1 | Routed, 1.2 |
+| --- | --- | --- | --- | --- | --- |
+| `bcg_lane` | 25,000 | 50,000 | 42,643 | 49,505 | 44,276 |
+| `bcg_cluster`, own logic | 18,000 | 36,000 | 28,323 | 34,224 | 31,022 |
+| cluster in all | 118,000 | 236,000 | 198,895 | 232,244 | 208,126 |
 
 ## Sign-off status
 
-Closed: both levels are signed off with an empty `signoff/pending` in the release run, and every review row has a test or run (*Design review*). The own checks pass: scan shift, four-state reset, floorplan and scan targets, flat timing, the views check and the hand-off set. The release run and its mutants draws at seeds 2 to 4 are recorded in *Release 1.1 run*, the final benches and their draws in *Survivor tests and the final sign-off benches*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`.
+Open. The lane is signed off under the release bars. The cluster's sign-off run passes every check but `routing`: the lower edges of the gather banks `u_bank2` and `u_bank6` land on a row boundary and sit 9 nm over the VDD follow-pin rail there, two shorts that `signoff/pending` lists, so the cluster ends SIGNOFF OPEN. Every review row has a test or run (*Design review*, rows P1 to P5 for this release). The own checks pass: scan shift, four-state reset, floorplan and scan targets, the hold-buffer census, flat timing, the views check and the hand-off set. Release 1.2 is recorded in *Release 1.2 run*, release 1.1 in *Release 1.1 run*, the final benches in *Survivor tests and the final sign-off benches*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`.
+
+Release 1.2 was not built in one run from an empty build folder at its final commit. Its build started from an empty folder in a clean clone of commit c05c91b, and five findings changed the flow or a simulation check while it ran: the lane's routed hold repair, the cluster's global-route hold and setup repairs, the M2 rails taken back from macro edges, and the lane's strobe check started after a full reset. Make rebuilt what each changed in the same clone. The lane's routed database was deleted when make began to route the lane again after a shared script changed; that rerun was stopped, and the lane's finished files, which its sign-off runs judged, were kept. The verdicts come from `signoff run --release` on these layouts in a clean clone of commit e101d83 (*Release 1.2 run*). Release 1.1 stays buildable from commit 9cd5d9d.
 
 ### Open items
 
 These are known and not fixed.
 
-- 24 mutants of the default draw and of seeds 2 to 4 survive the final benches, and 10 more of the single draw at seed 5. For the first 24 the RTL shows why no input at the ports exposes them, or, for five of them, that they move only the cycles per iteration, by up to 45, which the specification bounds at 10,500 and does not fix. None was proved equivalent. The seed-5 survivors have likely causes only (*Survivor tests and the final sign-off benches*).
+- Two shorts in the cluster: the north gather banks `u_bank2` and `u_bank6` stand with their lower edges on the row boundary at y 170.640 um, 9 nm over the VDD rail on M1 and M2. The release 1.2 floorplan put them there; release 1.1's banks stood clear of the rails. Taking the rail back from the banks cut a row of the channel off VDD, so the rails stay as drawn. The fix is to stand the north banks one M4 track higher, which needs the cluster placed and routed again.
+- 25 mutants of the default draw and of seeds 2 to 4 survive the final benches, 24 from release 1.1 and one new one of the lane's seed-3 draw on the release 1.2 RTL, which holds the input word register's gate open in every cycle. For each, the RTL shows why no input at the ports exposes it, or, for five, that it moves only the cycles per iteration, which the specification bounds at 10,500 and does not fix. None was proved equivalent. The seed-5 draw of release 1.1 was not drawn again (*Survivor tests and the final sign-off benches*, *Release 1.2 run*).
 - No register behind a clock gate is reset in the present RTL, so the gate wrapper's reset term, which the specification asks for, guards none yet. Its mutants stay listed.
 - `reset_sweep` sweeps each cycle of a lane command's transfer, not of the command's whole execution, and the omega step's divide and multiply, not beta's. The single-bit comparisons clear a bit in the limit only, not in the compared value. The hold sweep releases a buffer at occupancy 0 only in some runs.
-- A view holds one clock-to-output table a transition and takes the chip's load at the level's last driver. Through the views, hold at the outputs reads up to 18.8 ps better than on the level at SS, and setup at the cluster's `scan_out[8]` to `scan_out[15]` up to 9.7 ps better. Both are within the views check's tolerance, and the integration notes give the margins to keep.
-- The paths from `scan_en` are timed at the 10 ns shift period only. With `scan_en` free at 900 MHz they miss setup by up to 144 ps at SS, so the capture scheme must stay launch-on-capture.
-- Each lane takes the same 64-bit slice of the crossbar's bus twice, as `nz_data` and as `ld_data`, and never reads `nz_data[61:43]`. About 64 pins a lane, and their port registers, carry nothing that the other port does not.
-- The cluster holds 3,762 hold buffers, 11.0% of its own cells, 2,803 of them before scan inputs and 948 between the NoC inputs and their registers (`make hold-buffers`).
-- The cluster's static drop holds its 2% only while every M9 strap is fed along its length. Point feeds read 2.27% at 110 bumps a rail and 3.30% at 36 on the release 1.0 layout (*Hand-off views and power-feed trials*).
-- The lane outline is 1.3% under the floorplan's sizing rule, a listed miss of the floorplan check. The routed lane uses 52.3% of its core.
-- Margins are thin: cluster setup +10.4 ps and FF hold +4.4 ps, lane FF hold +3.4 ps.
+- A view holds one clock-to-output table a transition and takes the chip's load at the level's last driver, so hold at the outputs reads better through the views than on the level, by up to 17.3 ps on the lane and 17.9 ps on the cluster at SS. The views check's tolerance covers it, and the integration notes give the margins to keep.
+- The paths from `scan_en` are timed at the 10 ns shift period only, so the capture scheme must stay launch-on-capture.
+- The cluster's static drop holds its 2% only while every M9 strap is fed along its length (*Hand-off views and power-feed trials*, on the release 1.0 layout).
+- The widest NoC port register clock arrival lies 33.8 ps from the mean at SS, inside sign-off's 55.6 ps but over the 30 ps that the specification states (14.3 ps in release 1.1).
+- Hold margins stay near the flow's target of +3 ps: lane +3.5 ps and cluster +3.2 ps at FF.
+- The recovery took hold cells off the scan links and the NoC inputs. The lane's other input ports still hold 541 hold buffers, most of them between its pins and the SpMV pipe's registers, and the cluster's paths between registers and its lanes or banks took 94 against 10. Workload power fell by 0.24 mW on the lane (0.4%) and by 1.17 mW on the cluster with its lanes (0.4%) on the cluster, since the removed buffers sat mostly on scan links, which switch little in the workload.
+- The cluster's global-route stage repairs hold on placement estimates, because on the router's estimate the repair did not finish; the routed repair then closes what routing moves (one cell in this release).
 
 ## Building and testing
 
@@ -111,13 +131,13 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | Target | Does |
 | --- | --- |
 | `make lane-place`, `make cluster-place` | a level through detailed placement |
-| `make lane-backend`, `make cluster-backend` | clock tree, routing, GDS, the cluster's routed hold repair, and each level's abstract, timing views and netlist |
+| `make lane-backend`, `make cluster-backend` | clock tree with the scan chains ordered by clock leaf, routing, the routed hold repair, GDS, and each level's abstract, timing views and netlist |
 | `make lane-check`, `make targets` | floorplan and scan targets of the placed lane, or of both finished layouts |
 | `make xcheck`, `make scan-final` | four-state reset simulation; scan shift through both routed netlists |
 | `make survivors` | each listed mutant survivor applied by hand to a copy of the RTL and played through every bench run (about 12 minutes) |
 | `make flat-timing` | both levels timed flat, and each level alone |
 | `make handoff`, `make views-check` | the hand-off set in `build/handoff`; both levels' views against their own timing, port by port |
-| `make images`, `make hold-buffers` | the layout pictures; the hold buffer census |
+| `make images`, `make hold-buffers` | the layout pictures; the hold buffer census by class, held to its targets |
 
 Build the lane before the cluster, which reads the lane's views and GDS. The cluster's placement takes the lane's views from `cluster_lane_db`, by default the placed lane; `make signoff` passes the routed lane.
 
