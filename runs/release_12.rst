@@ -138,7 +138,7 @@ Release 1.1's figures are those of its release run (commit 9cd5d9d), with its po
      - 4 h 39 min
      - 3 h 17 min
 
-Stage times are wall-clock at the flow's thread counts (4, and 8 for detailed routing); the routers report their CPU time. The release 1.2 times are those of the stage runs whose outputs were kept, some of which shared the machine with sign-off runs. The cluster's clock tree power rose by 0.04 mW with the 429 delay cells at its NoC inputs. The synthesized cluster counts its own cells; the cluster's figures of power and drop include its four lanes as macros.
+Stage times are wall-clock at the flow's thread counts (4, and 8 for detailed routing); the routers report their CPU time. The release 1.2 times are those of the stage runs whose outputs were kept, some of which shared the machine with sign-off runs. The cluster's clock tree power rose by 0.04 mW; the cause was not traced. The synthesized cluster counts its own cells; the cluster's figures of power and drop include its four lanes as macros.
 
 Hold buffers by class
 ---------------------

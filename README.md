@@ -19,7 +19,7 @@ What changed since 1.1:
 - Scan chains ordered by clock leaf. Inside the clock tree stage, after the tree, the gate-delay buffers and detailed placement and before timing repair, the scan flops are grouped by the cell that clocks them, ordered by location, and the groups joined in location order along the tree, in the same chains as before (`flow/scan_reorder.tcl`).
 - Delay cells at the NoC inputs. `HB4xp67_ASAP7_75t_L` is released for the NoC input hold paths alone, up to two cells an input, with no early clock leaf (`flow/noc_hold.tcl`).
 - Lane outline at 53%. The sizing rule takes the growth measured on the recovered lane, 1.12 in place of 1.25, and the lane is drawn at 141.576 x 158.496 um so that the routed lane reads 52.68%. The cluster is drawn from the new lanes at 337.716 x 329.400 um.
-- Routed repairs. The lane now has the routed hold repair that the cluster has, and the cluster repairs hold at global route on placement estimates and then setup again. The finish stage takes the M2 follow-pin rails back from macro edges, where two gather banks of the new floorplan sat on one (*Release 1.2 run*).
+- Routed repairs. The lane now has the routed hold repair that the cluster has, and the cluster repairs hold at global route on placement estimates and then setup again. Two gather banks of the new floorplan stand 9 nm over a follow-pin rail, two shorts that stay open (*Release 1.2 run*).
 
 ## Release 1.1
 
@@ -98,7 +98,7 @@ All figures are from release 1.2 (commit e101d83), named in the last column by t
 
 Open. The lane is signed off under the release bars. The cluster's sign-off run passes every check but `routing`: the lower edges of the gather banks `u_bank2` and `u_bank6` land on a row boundary and sit 9 nm over the VDD follow-pin rail there, two shorts that `signoff/pending` lists, so the cluster ends SIGNOFF OPEN. Every review row has a test or run (*Design review*, rows P1 to P5 for this release). The own checks pass: scan shift, four-state reset, floorplan and scan targets, the hold-buffer census, flat timing, the views check and the hand-off set. Release 1.2 is recorded in *Release 1.2 run*, release 1.1 in *Release 1.1 run*, the final benches in *Survivor tests and the final sign-off benches*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`.
 
-Release 1.2 was not built in one run from an empty build folder at its final commit. Its build started from an empty folder in a clean clone of commit c05c91b, and five findings changed the flow or a simulation check while it ran: the lane's routed hold repair, the cluster's global-route hold and setup repairs, the M2 rails taken back from macro edges, and the lane's strobe check started after a full reset. Make rebuilt what each changed in the same clone. The lane's routed database was deleted when make began to route the lane again after a shared script changed; that rerun was stopped, and the lane's finished files, which its sign-off runs judged, were kept. The verdicts come from `signoff run --release` on these layouts in a clean clone of commit e101d83 (*Release 1.2 run*). Release 1.1 stays buildable from commit 9cd5d9d.
+Release 1.2 was not built in one run from an empty build folder at its final commit. Its build started from an empty folder in a clean clone of commit c05c91b, and five findings changed the flow or a simulation check while it ran: the lane's routed hold repair, the cluster's global-route hold and setup repairs, an M2 rail cut at macro edges, tried and dropped again, and the lane's strobe check started after a full reset. Make rebuilt what each changed in the same clone. The lane's routed database was deleted when make began to route the lane again after a shared script changed; that rerun was stopped, and the lane's finished files, which its sign-off runs judged, were kept. The verdicts come from sign-off runs on these layouts in a clean clone of commit e101d83, the lane's with `--release` and the cluster's with `--record`, which cannot be combined with `--release` (*Release 1.2 run*). Release 1.1 stays buildable from commit 9cd5d9d.
 
 ### Open items
 
