@@ -237,6 +237,5 @@ The cluster's drop was computed with ideal supplies along all 32 M9 straps of ea
 Known limits
 ------------
 
-- Two gather banks, ``u_bank2`` and ``u_bank6``, stand with their lower edges 9 nm over the VDD follow-pin rail at y 170.640 um, on M1 and M2. Sign-off counts them as two shorts to the banks' obstructions and the cluster is not signed off; the banks are to stand one M4 track higher.
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
 - The cluster holds 557 hold buffers, 1.8% of its own 31,022 cells, and each lane 680 (1.5% of 44,276). In the cluster, 435 sit between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival. They stand on 258 inputs, at most two at one input. Of the others, 94 sit between registers and 28 on scan links. In each lane, 541 sit behind input ports other than scan, 79 on scan links, 55 between registers and 5 behind scan input ports (``make hold-buffers``, *Release 1.2 run*). The timing views contain them as they are.

@@ -48,6 +48,42 @@ figure "flow signal and clock layers" "$signal_layers $clock_layers" "up to $top
     [expr {[string match *$top_routing_layer $signal_layers] && [string match *$top_routing_layer $clock_layers]}]
 figure "supply pin layers" $supply_layers $supply_pin_layer [expr {$supply_layers eq $supply_pin_layer}]
 
+# Follow-pin rails clear of the macros
+# Rows that a macro overlaps are cut, so the rails that remain end at a macro's side edges and
+# run past its lower and upper edges. A rail on M1 or M2 that overlaps a macro's outline, or
+# comes within the layer's spacing of it, lies on or beside the macro's own shapes there.
+set rail_misses {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni {M1 M2}} continue
+            set spacing [$layer getSpacing]
+            foreach inst $macros {
+                set outline [$inst getBBox]
+                set gap_x [expr {max([$outline xMin] - [$box xMax], [$box xMin] - [$outline xMax])}]
+                set gap_y [expr {max([$outline yMin] - [$box yMax], [$box yMin] - [$outline yMax])}]
+                if {$gap_x < 0 && $gap_y < $spacing} {
+                    lappend rail_misses [format "%s %s at y %.3f beside %s" [$net getName] \
+                        [$layer getName] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$inst getName]]
+                }
+            }
+        }
+    }
+}
+foreach miss [lrange $rail_misses 0 9] {
+    puts "$check_prefix rail $miss"
+}
+figure "rails on or beside a macro" [llength $rail_misses] "0" [expr {[llength $rail_misses] == 0}]
+
 # Vt mix of the level's own cells
 set cells 0
 set slvt 0

@@ -118,7 +118,14 @@ set m5_tracks [track_positions M5]
 set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
 set m4_origin [expr {[lindex $m4_tracks 0] % $m4_pitch}]
 set m5_origin [expr {[lindex $m5_tracks 0] % $m5_pitch}]
-dict for {bank inst} $banks {
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rail_clearance [ord::microns_to_dbu [expr {$rail_width / 2 + $rail_spacing}]]
+set pair_shift {}
+foreach lane_name [dict keys $lane_corners] {
+    dict set pair_shift $lane_name 0
+}
+foreach bank [lsort -integer [dict keys $banks]] {
+    set inst [dict get $banks $bank]
     set lane_name u_lane[expr {$bank / 2}]
     lassign [dict get $lane_corners $lane_name] column row
     set place [expr {$bank % 2}]
@@ -150,6 +157,33 @@ dict for {bank inst} $banks {
     set shift_y [expr {($m4_origin - $pin_y) % $m4_pitch}]
     if {$row eq "south" && $shift_y} {
         set shift_y [expr {$shift_y - $m4_pitch}]
+    }
+
+    # Keep the edges that face standard-cell rows clear of the follow-pin rails
+    # The rails run on M1 and M2 along the row boundaries, and a bank's obstructions reach its
+    # edge on both layers. Rows stand against the channel-side edge of the inner bank and the
+    # outer edge of the other, and none in the gap between the two. A row that a bank overlaps
+    # is cut, so the rail that remains is that of the first boundary outside the bank's edge,
+    # and it must keep its half-width plus the layer spacing from the edge. Otherwise the bank
+    # moves one more M4 track away from the channel, which takes the edge clear of that rail or
+    # over it, and an inner bank takes its partner with it.
+    set shift_y [expr {$shift_y + [dict get $pair_shift $lane_name]}]
+    set edge_box [$inst getBBox]
+    if {($row eq "south") == ($place == 0)} {
+        set offset [expr {([$edge_box yMax] + $shift_y - [$core yMin]) % $row_height}]
+        set distance [expr {($row_height - $offset) % $row_height}]
+    } else {
+        set offset [expr {([$edge_box yMin] + $shift_y - [$core yMin]) % $row_height}]
+        set distance $offset
+    }
+    set away [expr {$row eq "south" ? -$m4_pitch : $m4_pitch}]
+    if {$distance < $rail_clearance} {
+        puts [format "Floorplan: bank %d edge %.3f um from a rail, moved one M4 track" $bank \
+            [ord::dbu_to_microns $distance]]
+        set shift_y [expr {$shift_y + $away}]
+        if {$place == 0} {
+            dict set pair_shift $lane_name $away
+        }
     }
     lassign [$inst getLocation] origin_x origin_y
     $inst setPlacementStatus PLACED

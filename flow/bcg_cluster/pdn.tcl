@@ -80,8 +80,8 @@ set middle [expr {$core_y + $core_height / 2}]
 
 # Cell rails
 define_pdn_grid -name cluster -voltage_domains CORE -pins M9
-add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid cluster -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid cluster -layer M2 -width $rail_width -followpins
 
 # M5 columns clear of the lanes' channel pins and of the west edge
 # The vias under a column at the west edge land on M4 beside the sideband and scan pins.

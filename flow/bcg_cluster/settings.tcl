@@ -44,6 +44,10 @@ set tap_distance 25
 set bank_access_gap 4.0
 set bank_stack_gap 0.096
 
+# Follow-pin rails on M1 and M2, and the spacing that a bank edge keeps from them
+set rail_width 0.018
+set rail_spacing 0.018
+
 # Power grid
 # M5 and M6 straps take the lanes' M6 pitch. M7 joins the lanes' M6 supply pins and the
 # spine's M6 straps to the M8 and M9 mesh. The column west of the first M5 strap is kept

@@ -104,7 +104,6 @@ Release 1.2 was not built in one run from an empty build folder at its final com
 
 These are known and not fixed.
 
-- Two shorts in the cluster: the north gather banks `u_bank2` and `u_bank6` stand with their lower edges on the row boundary at y 170.640 um, 9 nm over the VDD rail on M1 and M2. The release 1.2 floorplan put them there; release 1.1's banks stood clear of the rails. Taking the rail back from the banks cut a row of the channel off VDD, so the rails stay as drawn. The fix is to stand the north banks one M4 track higher, which needs the cluster placed and routed again.
 - 25 mutants of the default draw and of seeds 2 to 4 survive the final benches, 24 from release 1.1 and one new one of the lane's seed-3 draw on the release 1.2 RTL, which holds the input word register's gate open in every cycle. For each, the RTL shows why no input at the ports exposes it, or, for five, that it moves only the cycles per iteration, which the specification bounds at 10,500 and does not fix. None was proved equivalent. The seed-5 draw of release 1.1 was not drawn again (*Survivor tests and the final sign-off benches*, *Release 1.2 run*).
 - No register behind a clock gate is reset in the present RTL, so the gate wrapper's reset term, which the specification asks for, guards none yet. Its mutants stay listed.
 - `reset_sweep` sweeps each cycle of a lane command's transfer, not of the command's whole execution, and the omega step's divide and multiply, not beta's. The single-bit comparisons clear a bit in the limit only, not in the compared value. The hold sweep releases a buffer at occupancy 0 only in some runs.
