@@ -96,41 +96,81 @@ foreach iterm $sram_clock_pins {
         [ord::dbu_to_microns $best]]
     incr index
 }
-# Move stray registers to the nearest leaf
+# Move stray registers to the nearest leaf of their branch
 # The builder's clusters can leave a register far from its leaf buffer (63 um in one run),
 # and that wire alone broke the clock slew limit at the typical corner. A register farther
-# from its leaf than the cluster diameter moves to the nearest leaf of the free register tree.
-set reach [ord::microns_to_dbu $clock_cluster_diameter]
-set moved 0
-dict for {leaf place} $leaves {
-    lassign $place leaf_x leaf_y
-    set net [[$leaf findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![$iterm isClocked]} continue
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        lassign [lrange [$iterm getAvgXY] 1 2] x y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$distance <= $reach} continue
-        set nearest $leaf
-        set best $distance
-        dict for {other other_place} $leaves {
-            lassign $other_place other_x other_y
-            set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-            if {$other_distance < $best} {
-                set nearest $other
-                set best $other_distance
+# from its leaf than the cluster diameter moves to the nearest leaf of the free register tree,
+# or, behind a clock gate, to the nearest leaf of the same gate. In release 1.2 the cluster's
+# NoC lane-data registers, spread along the spine behind one gate, kept one 103 um from its
+# leaf once the gather banks had moved, and read 106 ps of clock slew at TT.
+proc move_strays {leaves reach} {
+    set moved 0
+    dict for {leaf place} $leaves {
+        lassign $place leaf_x leaf_y
+        set net [[$leaf findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![$iterm isClocked]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance <= $reach} continue
+            set nearest $leaf
+            set best $distance
+            dict for {other other_place} $leaves {
+                lassign $other_place other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $best} {
+                    set nearest $other
+                    set best $other_distance
+                }
             }
+            if {$nearest eq $leaf} continue
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+            puts [format "Clock tree: %s moved from %s (%.1f um) to %s (%.1f um)" \
+                [[$iterm getInst] getName] [$leaf getName] [ord::dbu_to_microns $distance] \
+                [$nearest getName] [ord::dbu_to_microns $best]]
+            incr moved
         }
-        if {$nearest eq $leaf} continue
-        $iterm disconnect
-        $iterm connect [[$nearest findITerm Y] getNet]
-        puts [format "Clock tree: %s moved from %s (%.1f um) to %s (%.1f um)" \
-            [[$iterm getInst] getName] [$leaf getName] [ord::dbu_to_microns $distance] \
-            [$nearest getName] [ord::dbu_to_microns $best]]
-        incr moved
+    }
+    return $moved
+}
+set reach [ord::microns_to_dbu $clock_cluster_diameter]
+set moved [move_strays $leaves $reach]
+puts "Clock tree: $moved stray registers moved to a nearer leaf"
+
+# Find the leaves behind each clock gate
+# A gated leaf is a tree buffer that drives register clock pins, below a clock gate's output
+# through buffers alone.
+proc gate_output {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+set gated_leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+            ![ungated [$iterm getNet]]} {
+            set gate [[gate_output [$iterm getNet]] getName]
+            dict set gated_leaves $gate [$driver getInst] [lrange [$driver getAvgXY] 1 2]
+        }
     }
 }
-puts "Clock tree: $moved stray registers moved to a nearer leaf"
+set moved 0
+dict for {gate gate_leaves} $gated_leaves {
+    incr moved [move_strays $gate_leaves $reach]
+}
+puts "Clock tree: $moved stray registers behind [dict size $gated_leaves] clock gates moved to a nearer leaf of their gate"
 
 repair_clock_nets
 detailed_placement
