@@ -11,12 +11,14 @@ set checks {setup hold}
 # chip derates that table both ways. At an output whose own delays are L late and E early
 # with the 5% derates, the chip then reads 0.95/1.05 x L as the early delay, and hold through
 # the view reads better than the level's own by 0.95/1.05 x L - E. The own sessions measure
-# that gap at every output. Its widest, over both levels and modes, was 20.9 ps at SS (the
+# that gap at every output, and the tolerance is the widest gap seen, rounded up to a whole
+# ps. In release 1.1 the widest, over both levels and modes, was 20.9 ps at SS (the
 # cluster's m_axis_tvalid), 13.6 ps at TT and 10.3 ps at FF, where the whole spread L - E
-# was 88.4, 65.5 and 52.7 ps. A wider gap in any run fails the check, because the tolerance
-# would then be out of date. The setup and hold arcs carry the level's derates, and both
-# sides set the same 3 fF port load.
-set tolerance [dict create SS 21.0 TT 14.0 FF 11.0]
+# was 88.4, 65.5 and 52.7 ps. In release 1.2 the cluster's scan_out[16] reads 20.7, 15.1
+# and 11.3 ps, with spreads of 84.1, 62.9 and 50.1 ps. A wider gap in any run fails the
+# check, because the tolerance would then be out of date. The setup and hold arcs carry the
+# level's derates, and both sides set the same 3 fF port load.
+set tolerance [dict create SS 21.0 TT 16.0 FF 12.0]
 
 # Read every session's figures and port slacks
 foreach level $levels {
