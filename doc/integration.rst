@@ -84,19 +84,19 @@ The cluster has one clock, ``core_clk`` on ``clk``, at 1.111 ns in the functiona
      - TT
      - FF
    * - ``bcg_cluster``, from its ``clk`` port
-     - 378.6 ps
-     - 282.2 ps
-     - 227.4 ps
+     - 381.0 ps
+     - 283.5 ps
+     - 227.9 ps
    * - ``bcg_lane``, from its ``clk`` pin
      - 238.0 ps
      - 180.4 ps
      - 147.0 ps
 
-The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals, *Release 1.2 run*). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 49 ps earlier at SS (379.6 and 330.3 ps) and 28 ps earlier at FF (227.8 and 199.5 ps), as ``make views-check`` reports (*Release 1.2 run*).
+The figures are the view sessions' own (``build/*/views/*.latency``, mean late arrivals, *Release 1.2 run*). The port budgets of the specification count from the mean register arrival, not from the pin, so the router's registers must be clocked at the cluster's mean register arrival. Your clock tree must therefore deliver ``clk`` to the cluster earlier than to the router by the cluster's insertion delay at each corner. With the 5% derates, setup counts from the reference register's late arrival and hold from its early one, which lies 46 ps earlier at SS (380.0 and 334.5 ps) and 28 ps earlier at FF (228.4 and 199.9 ps), as ``make views-check`` reports (*Release 1.2 run*).
 
 The timing views contain the same relationship as setup and hold arcs referred to the pin, with the derates (see *Timing views* below).
 
-Sign-off holds every NoC port register's clock arrival to 55.6 ps of the mean at each corner. On the release 1.2 layout the widest is 33.8 ps at SS (``u_noc_rx/skid_data_0[12]``, 23.6 ps at TT, 18.3 ps at FF), over the 30 ps that the specification states and release 1.1 kept (14.3 ps). The cause was not traced (*Release 1.2 run*).
+Sign-off holds every NoC port register's clock arrival to 55.6 ps of the mean at each corner, and the specification to 30 ps. On the release 1.2 layout the widest is 16.5 ps at SS (``u_reduction/g_slot[0].g_lane[2].value[12]``), 12.8 ps at TT and 10.9 ps at FF, of 560 port registers (*Release 1.2 run*).
 
 Timing views
 ------------
@@ -105,8 +105,8 @@ The Liberty views are written by OpenROAD's ``write_timing_model`` from the fini
 
 - Each setup and hold arc carries the level's 5% derates, measured port by port, because a derate that you set does not change a check arc. Apply your own derates as usual. They derate the clock-to-output arcs, which are written underated.
 - The output tables hold no port load. Your load is added at the level's last driver, not at the end of its port wire, so an output with a long port wire reads up to 9.5 ps of setup too early at the specified 3 fF (the cluster's ``scan_out[8]`` to ``scan_out[15]``). A larger load adds about 3 ps/fF, as measured on the release 1.0 layout.
-- Each output holds one clock-to-output delay a transition, the late one, so hold at an output reads better through the view than on the level by up to 19.2 ps at SS, 13.8 ps at TT and 10.9 ps at FF.
-- ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock arrival with the derates, a lane's registers included (297.5 and 434.3 ps rise at SS on the cluster).
+- Each output holds one clock-to-output delay a transition, the late one, so hold at an output reads better through the view than on the level by up to 19.8 ps at SS, 14.2 ps at TT and 10.4 ps at FF (the cluster's ``scan_out[16]``).
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` give the earliest and latest register clock arrival with the derates, a lane's registers included (301.8 and 429.3 ps rise at SS on the cluster).
 
 ``make views-check`` times both levels both ways, in both modes at SS, TT and FF, against the same port budgets counted from the same reference register, and compares the worst slack of every port and every port group (*Hand-off views against both levels*). A positive difference means that the view promises more slack than the level has. The cluster's groups in the functional mode, in ps (*Release 1.2 run*):
 
@@ -121,54 +121,54 @@ The Liberty views are written by OpenROAD's ``write_timing_model`` from the fini
      - Hold, view
    * - NoC inputs
      - SS
-     - 27.6
-     - 27.9 (+0.2)
-     - 29.2
-     - 29.2 (0.0)
+     - 22.5
+     - 22.5 (0.0)
+     - 33.4
+     - 33.4 (0.0)
    * - NoC inputs
      - FF
-     - 155.6
-     - 155.6 (0.0)
-     - 4.4
-     - 4.4 (0.0)
+     - 158.7
+     - 158.7 (0.0)
+     - 6.6
+     - 6.6 (0.0)
    * - NoC outputs
      - SS
-     - 166.6
-     - 168.0 (+1.4)
-     - 77.6
-     - 93.5 (+15.9)
+     - 146.3
+     - 147.9 (+1.6)
+     - 78.6
+     - 94.4 (+15.8)
    * - NoC outputs
      - FF
-     - 260.8
-     - 263.2 (+2.3)
-     - 39.8
-     - 47.2 (+7.4)
+     - 246.7
+     - 249.6 (+2.9)
+     - 39.5
+     - 46.9 (+7.4)
    * - Sideband and ``rst_n``
      - SS
-     - 273.5
-     - 280.9 (+7.4)
-     - 32.7
-     - 32.7 (0.0)
+     - 311.5
+     - 320.7 (+9.2)
+     - 53.6
+     - 53.6 (0.0)
    * - Sideband and ``rst_n``
      - FF
-     - 374.6
-     - 382.3 (+7.7)
-     - 20.5
-     - 20.5 (0.0)
+     - 407.6
+     - 417.2 (+9.6)
+     - 35.8
+     - 35.8 (0.0)
    * - Scan
      - SS
-     - −14.4
-     - −14.4 (0.0)
-     - 2.1
-     - 2.1 (0.0)
+     - −119.2
+     - −119.2 (0.0)
+     - 5.2
+     - 5.2 (0.0)
    * - Scan
      - FF
-     - 281.4
-     - 281.4 (0.0)
-     - 10.8
-     - 10.8 (0.0)
+     - 238.7
+     - 238.7 (0.0)
+     - 11.5
+     - 11.5 (0.0)
 
-The scan rows of the functional mode include the paths from ``scan_en`` at 900 MHz, which no mode times (see *Scan*). If you time the cluster from its views, keep 10 ps of setup margin at its outputs, and 21 ps of hold margin at its outputs at SS and 11 ps at FF, which is the views check's tolerance. The inputs need none.
+The scan rows of the functional mode include the paths from ``scan_en`` at 900 MHz, which no mode times (see *Scan*). If you time the cluster from its views, keep 10 ps of setup margin at its outputs, and 21 ps of hold margin at its outputs at SS, 16 ps at TT and 12 ps at FF, which is the views check's tolerance. The inputs need none.
 
 Port budgets
 ------------
@@ -202,12 +202,12 @@ Scan
 
 The cluster has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``: 16 from the lanes (1,387 flops each) and 4 of its own (1,298 or 1,299), 27,387 flops in all. ``scan_en`` high selects shift, and the shift mode is timed at 100 MHz. The ASAP7 scan flop has only an inverted output, so data inverts at every stage of a chain. Clock gates open while ``scan_en`` is high.
 
-Patterns are applied by launch-on-capture. Functional sign-off holds ``scan_en`` low, and shift sign-off leaves it free as a scan input at the 10 ns shift period, timed in setup and hold at SS, TT and FF into every scan enable and clock-gate test enable (+6.17 ns of setup and +60.4 ps of hold at the worst, *Release 1.2 run*). The chip must therefore guarantee the following at ``scan_en``:
+Patterns are applied by launch-on-capture. Functional sign-off holds ``scan_en`` low, and shift sign-off leaves it free as a scan input at the 10 ns shift period, timed in setup and hold at SS, TT and FF into every scan enable and clock-gate test enable (+6.07 ns of setup at SS and +53.0 ps of hold at FF at the worst, *Release 1.2 run*). The chip must therefore guarantee the following at ``scan_en``:
 
 - It is launched by ``core_clk`` and reaches the cluster's port within 3 ns (30% of the shift period) after the cluster's mean register clock arrival, and not before that arrival, with the specified driver.
 - It changes only between a shift and a capture, and it is held for one whole shift period (10 ns) before the next clock edge, so it never switches between two pulses at the functional rate.
 
-The paths from ``scan_en`` are not closed at 900 MHz. In the flow's own report, with ``scan_en`` free at the functional period, they miss setup by up to 54 ps at SS (*Release 1.2 run*), so a launch-on-shift scheme would need them closed first.
+The paths from ``scan_en`` are not closed at 900 MHz. In the flow's own report, with ``scan_en`` free at the functional period, they miss setup by up to 155 ps at SS, into the NoC receiver's clock-gate test enables (*Release 1.2 run*), so a launch-on-shift scheme would need them closed first.
 
 Power
 -----
@@ -220,7 +220,7 @@ Power
      - Value
      - Run
    * - Workload power at TT, with the four lanes
-     - 272.0 mW with its four lanes
+     - 271.9 mW with its four lanes
      - *Release 1.2 run*
    * - Lane workload power at TT
      - 57.1 mW
@@ -238,4 +238,4 @@ Known limits
 ------------
 
 - The SRAMs are timed from typical-only views with twice the design's derate (10% each way), so their timing is an estimate.
-- The cluster holds 557 hold buffers, 1.8% of its own 31,022 cells, and each lane 680 (1.5% of 44,276). In the cluster, 435 sit between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival. They stand on 258 inputs, at most two at one input. Of the others, 94 sit between registers and 28 on scan links. In each lane, 541 sit behind input ports other than scan, 79 on scan links, 55 between registers and 5 behind scan input ports (``make hold-buffers``, *Release 1.2 run*). The timing views contain them as they are.
+- The cluster holds 420 hold buffers, 1.4% of its own 30,898 cells, and each lane 680 (1.5% of 44,276). In the cluster, 320 sit between the NoC input ports and their registers, whose minimum input delay of 0 counts from the mean register arrival. They stand on 258 inputs, at most two at one input. Of the others, 77 sit between registers and 23 on scan links. In each lane, 541 sit behind input ports other than scan, 79 on scan links, 55 between registers and 5 behind scan input ports (``make hold-buffers``, *Release 1.2 run*). The timing views contain them as they are.

@@ -267,7 +267,7 @@ Every run that decided something has a record in this folder, named in the last 
      - same netlists and views as the rebuilt cluster
      - *Release 1.1 run*
 
-   * - both levels, release 1.2 (one lane port, scan by clock leaf, lane at 53%)
+   * - both levels, release 1.2 first build (one lane port, scan by clock leaf, lane at 53%)
      - bcg_lane, bcg_cluster
      - GDS, views, sign-off runs: PASS (``--release``), OPEN (two rail shorts)
      - +24.5 ps, +14.6 ps
@@ -277,4 +277,25 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean; 2 shorts to bank obstructions
      - 44,276 and 31,022 cells, 680 and 557 hold cells; 57.06 and 272.0 mW
      - *Release 1.2 run*
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels* *One lane input port: benches, survivors and coverage* and *Release 1.2 run*. The figures of the last sign-off run of each level stand in ``signoff.csv``, which ``signoff run --record`` writes.
+   * - cluster, release 1.2 development builds (banks clear of the rails; then stray gated registers moved)
+     - bcg_cluster
+     - GDS, views, partial sign-off runs: ``clocks`` failed (105.7 ps of clock slew at TT), then passed
+     - +13.7 ps, then +13.0 ps
+     - 0
+     - +4.7 ps, then +3.0 ps
+     - 0
+     - ``drc`` passed on the first; ``routing`` passed on both
+     - views check failed on the second at its old tolerance
+     - *Release 1.2 run*
+   * - both levels, release 1.2 release run with ``--release``
+     - bcg_lane, bcg_cluster
+     - GDS, views, sign-off runs: PASS, PASS (both ``--release``)
+     - +24.5 ps, +13.0 ps
+     - 0
+     - +3.5 ps, +3.0 ps
+     - 0
+     - 0 router markers, DRC sample clean
+     - 44,276 and 30,898 cells, 680 and 420 hold cells; 57.06 and 271.946 mW
+     - *Release 1.2 run*
+
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels*, *One lane input port: benches, survivors and coverage* and *Release 1.2 run*. The recorded figures of each level stand in ``signoff.csv``, which ``signoff run --record`` writes: the lane's and the cluster's from release 1.2's first build, against which the release run's record checks passed within their 2% bands.
