@@ -13,7 +13,7 @@ Release 1.2 recovers area and power from release 1.1 without changing the functi
     SIGNOFF PASS bcg_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bcg_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The scan shift, four-state, target, hold-buffer, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after 2 h 54 min. The run started on commit 215c042 and was moved forward, while the cluster was being routed, to the release commit 58d4d2b, which changes only the views check's tolerance, a file that no build stage reads (*Release 1.2 run*). The tag `v1.2` marks the commit that adds this note and the record.
+The scan shift, four-state, target, hold-buffer, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after 2 h 54 min. The run started on commit 215c042 and was moved forward, while the cluster was being routed, to the release commit 58d4d2b, which changes only the views check's tolerance, a file that no build stage reads (*Release 1.2 run*). The record and this note came in commit a8dce52.
 
 What changed since 1.1:
 
@@ -31,7 +31,7 @@ Release 1.1 corrects three faults of release 1.0 and re-closes what they moved. 
     SIGNOFF PASS bcg_lane
     SIGNOFF PASS bcg_cluster
 
-The scan shift, four-state, target, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after 3 h 13 min. The tag `v1.1` marks the commit that adds this note and the record. The tag `v1.0` stays where it was.
+The scan shift, four-state, target, flat timing and views checks, the hand-off set and the pictures followed and passed, and `make signoff` ended with status 0 after 3 h 13 min. The record and this note came in commit 253c27f.
 
 What changed since 1.0:
 
