@@ -207,6 +207,11 @@ Scan order and NoC inputs
    NoC hold: pass 1 put 59 delay cells in front of NoC input registers
    NoC hold: 316 delay cells at 259 NoC inputs
    ECO: portbuf_scan_in_1_ BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_R for pipe[1].u_pipe/buffer[5].entry[7]/SI     (lane)
+   Clock tree: u_noc_rx/lane_data\[65\] moved from clkbuf_leaf_15_u_noc_rx\/lane_clk (102.5 um) to clkbuf_leaf_0_u_noc_rx\/lane_clk (30.5 um)     (cluster)
+   Clock tree: u_noc_rx/lane_data\[78\] moved from clkbuf_leaf_15_u_noc_rx\/lane_clk (97.3 um) to clkbuf_leaf_0_u_noc_rx\/lane_clk (34.0 um)
+   Clock tree: u_noc_rx/lane_data\[82\] moved from clkbuf_leaf_15_u_noc_rx\/lane_clk (92.3 um) to clkbuf_leaf_0_u_noc_rx\/lane_clk (39.0 um)
+   ECO: u_reduction/u_pair_adder/_1990_ INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_R for u_reduction/g_pair[0].value[15]/D     (cluster)
+   ECO: u_reduction/u_pair_adder/y\[15\] SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R for u_reduction/g_pair[3].value[15]/D
 
 Of the lane's 5,548 links, 527 join flops on different leaves, and at the clock tree stage 74 of them needed hold buffers where the serpentine order of release 1.1 had needed 4,044 in all. Grouping by leaf alone, with the groups joined along a serpentine of their centres, had left 482: a link between two leaves is timed with the derates on both branches below the last cell they share, so it needs a buffer even at no skew. Joining the groups along the tree, parent by parent, cut that to 74 on release 1.1's placed lane (a trial on a copy of its placement). The cells removed are the old links' repair buffers, left without loads.
 
