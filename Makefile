@@ -129,7 +129,9 @@ scan-lane: $(lane_dir)/6_place.odb
 
 # Flat timing of both levels, with each level alone to compare
 # Each session times one level, mode and corner from the final netlists and SPEF, which this
-# target reads but never builds.
+# target reads but never builds. The target fails on a negative worst slack or a violating
+# endpoint, in setup or hold, in any session, and the sessions of each level alone are held to
+# that as the flat ones are.
 flat_dir := build/flat_timing
 flat_sessions := $(foreach level,flat lane cluster,$(foreach mode,func shift,$(foreach corner,SS FF, \
 	$(flat_dir)/$(level)_$(mode)_$(corner).txt)))

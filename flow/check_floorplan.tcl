@@ -26,6 +26,11 @@ proc figure {name value limit pass} {
     }
 }
 
+# Report a figure that has no target
+proc information {name value} {
+    puts [string trimright [format "%s %-32s %-22s %s" $::check_prefix $name $value "no target"]]
+}
+
 proc microns {dbu} {
     return [ord::dbu_to_microns $dbu]
 }

@@ -152,6 +152,28 @@ foreach level {lane cluster} {
 }
 set level_table [table {Level Mode Corner Check Alone Flat Difference} $rows]
 
+# Hold every session to no violation
+set failures {}
+foreach level $levels {
+    foreach mode $modes {
+        foreach corner $corners {
+            foreach check $checks {
+                set worst $figure($level,$mode,$corner,${check}_all_worst)
+                set violating $figure($level,$mode,$corner,${check}_all_violating)
+                if {$worst < 0 || $violating > 0} {
+                    lappend failures [format "%s %s %s %s: worst slack %.1f ps, total %.1f ps, %d violating endpoints" \
+                        $level $mode $corner $check $worst $figure($level,$mode,$corner,${check}_all_total) $violating]
+                }
+            }
+        }
+    }
+}
+if {[llength $failures]} {
+    set verdict [join [lmap failure $failures {format "FAIL %s" $failure}] \n]
+} else {
+    set verdict "Every session meets setup and hold with no violating endpoint, in both modes at SS and FF."
+}
+
 # Write the summary
 set summary [join [list \
     "Flat timing of the cluster with its four lanes, written by make flat-timing from the final\
@@ -177,9 +199,15 @@ set summary [join [list \
     $level_table \
     "" \
     [format "Flat slack lies within %.1f ps of the lane alone and within %.1f ps of the cluster alone." \
-        $largest(lane) $largest(cluster)]] \n]
+        $largest(lane) $largest(cluster)] \
+    "" \
+    $verdict] \n]
 set channel [open $folder/summary.txt w]
 puts $channel $summary
 close $channel
 puts $summary
 puts "Flat summary: wrote $folder/summary.txt"
+if {[llength $failures]} {
+    puts "Flat summary: [llength $failures] of [expr {[llength $levels] * [llength $modes] * [llength $corners] * [llength $checks]}] checks violated"
+    exit 1
+}

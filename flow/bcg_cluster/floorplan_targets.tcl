@@ -7,7 +7,7 @@ set die [$block getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
 set aspect [expr {max($width / $height, $height / $width)}]
-figure "outline um" [format "%.3f x %.3f" $width $height] "lanes and spine" 1
+information "outline um" [format "%.3f x %.3f" $width $height]
 figure "aspect" [format "%.3f" $aspect] "at most 1.2" [expr {$aspect <= 1.2}]
 
 # Lanes in the corners, mirrored copies of one abstract

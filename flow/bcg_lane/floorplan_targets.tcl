@@ -20,7 +20,7 @@ set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_offset}]
 set m6_pitch [expr {[lindex $m6_tracks 1] - $m6_offset}]
 set needed [[odb::dbDoubleProperty_find $block outline_needed_um2] getValue]
 set drawn [expr {[microns $width] * [microns $height]}]
-figure "outline um" [format "%.3f x %.3f" [microns $width] [microns $height]] "plan 127 x 142" 1
+information "outline um" [format "%.3f x %.3f" [microns $width] [microns $height]]
 figure "outline area um2" [format "%.0f" $drawn] [format "at least %.0f" $needed] [expr {$drawn >= $needed}]
 figure "width in half M5 pitches" [expr {double($width) / ($m5_pitch / 2)}] "odd" \
     [expr {$width % ($m5_pitch / 2) == 0 && ($width / ($m5_pitch / 2)) % 2 == 1}]
