@@ -70,8 +70,8 @@ The plan was reviewed against the requirements before any design work, by workin
    * - A1
      - The NoC output budget of 722 ps leaves about 356 ps for clock insertion, clock-to-output, buffer and wire. If the top's balanced tree inserts 250 ps at the slow corner, about 106 ps remain for the data path.
      - high
-     - Port budgets count from the mean clock arrival at the port registers, which sign-off reads from the built tree, so the insertion delay is not charged to the data path. The NoC port registers sit at the pins, and their clock arrival must stay within 30 ps of the mean.
-     - cluster sign-off runs, clocks check: every port register within 30 ps of the mean arrival at SS, TT and FF (12.4 ps at the worst in the fourth and fifth runs, *Cluster routing and sign-off run*; 33.8 ps in the first build of release 1.2, inside sign-off's 55.6 ps but over the 30 ps, and 16.5 ps in its release run, *Release 1.2 run*); output setup and hold at the NoC ports in the slack check (passed)
+     - Port budgets count from the mean clock arrival at the port registers, which sign-off reads from the built tree, so the insertion delay is not charged to the data path. The NoC port registers sit at the pins. Sign-off holds their clock arrival within 55.6 ps of the mean (the larger of 5% of the period and 30 ps), and the tree aims at 30 ps.
+     - cluster sign-off runs, clocks check: every port register within 55.6 ps of the mean arrival at SS, TT and FF. Against the tree's 30 ps aim, the worst read 12.4 ps in the fourth and fifth runs (*Cluster routing and sign-off run*), 33.8 ps in the first build of release 1.2 and 16.5 ps in its release run (*Release 1.2 run*); output setup and hold at the NoC ports in the slack check (passed)
    * - A2
      - A reset in the middle of a packet leaves both streams without agreed framing: the cluster may take a nonzero as a header, and a cut SOLUTION never sends ``tlast``.
      - high

@@ -96,7 +96,7 @@ The figures are the view sessions' own (``build/*/views/*.latency``, mean late a
 
 The timing views contain the same relationship as setup and hold arcs referred to the pin, with the derates (see *Timing views* below).
 
-Sign-off holds every NoC port register's clock arrival to 55.6 ps of the mean at each corner, and the specification to 30 ps. On the release 1.2 layout the widest is 16.5 ps at SS (``u_reduction/g_slot[0].g_lane[2].value[12]``), 12.8 ps at TT and 10.9 ps at FF, of 560 port registers (*Release 1.2 run*).
+Sign-off holds every NoC port register's clock arrival to 55.6 ps of the mean at each corner, and the clock tree aims at 30 ps. On the release 1.2 layout the widest is 16.5 ps at SS (``u_reduction/g_slot[0].g_lane[2].value[12]``), 12.8 ps at TT and 10.9 ps at FF, of 560 port registers (*Release 1.2 run*).
 
 Timing views
 ------------

@@ -121,7 +121,7 @@ CONFIG
    * - 7:0
      - 0x01
    * - 8
-     - ``x0_zero``. When set, the initial guess is zero and no x0 is loaded.
+     - ``x0_zero``. When set, the initial guess is zero and no x0 is needed. It takes precedence over a loaded x0, which the solve still consumes.
    * - 47:32
      - Number of rows. Must be 2048.
    * - 63:48
@@ -217,7 +217,7 @@ At the end of a solve the cluster sends SOLUTION and then STATUS. A refused STAR
    * - 255:224
      - Matrix passes consumed by the solve.
 
-(r,r) is the latest value formed: from SPMV1 when the solve stops there, from CLOSE otherwise. On an alpha stop, alpha holds the quotient that stopped the solve (+inf for a zero (r^,v) with a nonzero rho). omega reads +0 whenever it was taken as zero, also for a quotient that was not finite. Values that the solve never formed read +0, and a refused START reports +0 in every value field and 0 as the latency. All other bits are zero.
+(r,r) is the latest value formed: from SPMV1 when the solve stops there, from CLOSE otherwise. On an alpha stop, alpha holds the quotient that stopped the solve (for a zero (r^,v), the signed infinity of the quotient, or NaN when rho is zero too). omega reads +0 whenever it was taken as zero, also for a quotient that was not finite. Values that the solve never formed read +0, and a refused START reports +0 in every value field and 0 as the latency. All other bits are zero.
 
 .. list-table:: Stop causes
    :header-rows: 1
@@ -259,16 +259,18 @@ At the end of a solve the cluster sends SOLUTION and then STATUS. A refused STAR
    * - 5
      - A CONFIG value out of range, or a LOAD of vector 3.
 
+A packet sets one flag: flag 2 during a solve, otherwise flag 1 for a wrong length, except a LOAD of vector 3, which sets flag 5 alone.
+
 The flags collect from one STATUS to the next. They are captured into STATUS at the stop decision and cleared then, so a flag set later appears in the next STATUS.
 
-``tc_done`` rises in the cycle after the STATUS beat is accepted and stays high until the next START of the right length is accepted, refused or not, or the cluster is reset. It falls 5 cycles after that START beat is taken at the port. ``tc_brk_irq`` does the same when the cause is 2, 3 or 4.
+``tc_done`` rises in the cycle after the STATUS beat is accepted and stays high until the next START of the right length is accepted, refused or not, or the cluster is reset. It falls 5 cycles after that START beat is taken at the port. A START taken at the port before or with the STATUS beat counts as taken in the cycle after it. ``tc_brk_irq`` does the same when the cause is 2, 3 or 4.
 
 Iterations count at the omega step, so a malformed SPMV2 pass does not count. Passes count every MATRIX packet taken as a pass, malformed ones included.
 
 Operation and ordering
 ----------------------
 
-Outside a solve the cluster takes every packet at the full beat rate, from 8 cycles after the STATUS beat of the previous solve at the latest. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
+Outside a solve the cluster takes every packet at the full beat rate, from 8 cycles after the STATUS beat of the previous solve at the latest. A START waits until the STATUS of an earlier START has gone out. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
 
 During a solve the cluster accepts a header only when it needs its next matrix pass. Between passes ``s_axis_tready`` stays low. A MATRIX header then starts the pass. Any other known packet at that point sets error flag 2 (an unknown type sets flag 0) and is discarded, and the cluster waits for the next header. Once the stop is decided, MATRIX packets are accepted and discarded again, while SOLUTION and STATUS go out. A packet of another type that arrives then is held until the STATUS beat has gone out, and is taken as outside a solve.
 

@@ -111,12 +111,12 @@ A START with x0 loaded runs XBANK, RESID and INIT. With ``x0_zero`` it runs INIT
 
 After the stop, UNLOAD sends x, and the cluster sends SOLUTION and STATUS. A malformed matrix pass ends the solve after that pass with cause 6, without CLOSE. The solution then carries x as it stands.
 
-The tests use the comparisons of IEEE-754: (r,r) at most the tolerance is false for a NaN, and abs(value) below a threshold is false for a NaN, which the finiteness tests catch instead.
+The tests use the comparisons of IEEE-754, with a subnormal tolerance or threshold taken as a zero of its own sign: (r,r) at most the tolerance is false for a NaN, and abs(value) below a threshold is false for a NaN, which the finiteness tests catch instead.
 
 Schedule and cycle budget
 -------------------------
 
-The SpMV pipe keeps the eight partial sums of the rows in flight and combines them with three adders, one for each level of the tree. Each level starts at most one add per cycle, and every row leaves three adds after its last entry, so rows of any length, one entry included, flow at one entry per cycle and leave in order. A pass of N entries ends N + 24 cycles after its first slot arrives.
+The SpMV pipe keeps the eight partial sums of the rows in flight and combines them with three adders, one for each level of the tree. Each level starts at most one add per cycle, and every row leaves three adds after its last entry, so rows of any length, one entry included, flow at one entry per cycle and leave in order. A pass of N entries ends N + 24 cycles after its first slot arrives, counted from the clock edge that takes the first slot's ``nz_valid`` to the edge that raises ``st_done``.
 
 Each lane has one SpMV multiply-add unit and ``VECTOR_PIPES`` vector pipes, each a fused multiply-add unit that starts one operation per cycle. In a vector phase the pipes take the elements of each SRAM word in parallel (pipe 0 the even row, pipe 1 the odd one) and work through blocks of eight words. A block runs one operation of the phase on all its words before the next, so the result of one operation is ready when the next needs it. During a matrix pass the pipes do the pass's dot products as row results arrive, and x's update in the remaining cycles, which are plentiful.
 
@@ -155,7 +155,7 @@ Each lane has one SpMV multiply-add unit and ``VECTOR_PIPES`` vector pipes, each
      - 10,251
      - measured by the bench (run ``test=workload``); the limit is 10,500
 
-``VECTOR_PIPES`` is 2. With one pipe, S, R and P take 1,032, 1,062 and 1,544 cycles, and one iteration needs about 11,950 cycles in the lane alone, which misses both the 10,500-cycle limit and the 12,000 cycles allowed for one pipe. Two pipes cost about 10,000 cells a lane more.
+``VECTOR_PIPES`` is 2. With one pipe, S, R and P take 1,032, 1,062 and 1,544 cycles, counted from the clock edge that takes ``cmd_valid`` to the edge that raises ``st_done``, and one iteration needs about 11,950 cycles in the lane alone, which misses both the 10,500-cycle limit and the 12,000 cycles allowed for one pipe. Two pipes cost about 10,000 cells a lane more.
 
 The first size estimate (25,000 cells a lane, 18,000 of the cluster's own logic and 118,000 placed in all) did not count the FP32 fused multiply-add units at their real size. Each synthesizes to about 6,600 cells, and a lane with two vector pipes holds three of them. The planned size is therefore twice the first estimate, as the specification's limits state, and the routed design lies within it.
 
@@ -276,4 +276,4 @@ The cluster's tree has two parts:
 
 Every cluster register shares the trunk, so the derates on it cancel between any two of them. Paths between a lane and the cluster keep the derates on the two branches, and hold repair pays for them.
 
-The NoC port registers are on the balanced tree. Their budgets count from the mean clock arrival at the port registers, so the insertion delay is not charged to the 356 ps inside the cluster, and sign-off holds each port register within 30 ps of that mean.
+The NoC port registers are on the balanced tree. Their budgets count from the mean clock arrival at the port registers, so the insertion delay is not charged to the 356 ps inside the cluster, and sign-off holds each port register within 55.6 ps of that mean (the larger of 5% of the period and 30 ps). The tree aims at 30 ps (16.5 ps in release 1.2).
