@@ -27,7 +27,7 @@ Hand-off set
    * - ``NAME_SS.func.sdc`` and the same for TT, FF and ``shift``
      - the constraints of each mode and corner as sign-off reads them on the finished layout, with every port budget counted from a named register clock pin
    * - ``flat_timing.txt``
-     - the summary of ``make flat-timing`` (see *Flat timing* in the run records)
+     - the summary of ``make flat-timing``, which ends with its verdict (see *Flat timing held to no violation* in the run records)
 
 The constraints in ``constraints/`` are the sources. They place the port budgets with a procedure of the sign-off command, which finds the register clock pin nearest the mean clock arrival of the built tree. The hand-off copies are written by ``flow/handoff_sdc.tcl`` in a session of one corner each and name that pin, so they can be read without the sign-off command. Use the copy of the corner and mode that you time. The pin differs at every corner, as below, and the copy of another corner counts the budgets from a register that is not the one nearest that corner's mean arrival. The shift copies name the same pins as the functional ones.
 

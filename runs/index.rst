@@ -297,5 +297,15 @@ Every run that decided something has a record in this folder, named in the last 
      - 0 router markers, DRC sample clean
      - 44,276 and 30,898 cells, 680 and 420 hold cells; 57.06 and 271.946 mW
      - *Release 1.2 run*
+   * - both levels, release 1.2 rebuilt with ``--release``; flat timing held to no violation
+     - bcg_lane, bcg_cluster
+     - GDS, views, sign-off runs: PASS, PASS; ``make flat-timing`` passed
+     - +24.5 ps, +13.0 ps
+     - 0
+     - +3.5 ps, +3.0 ps
+     - 0
+     - 0 router markers, DRC sample clean
+     - the release run's figures; pictures equal byte for byte
+     - *Flat timing held to no violation*
 
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels*, *One lane input port: benches, survivors and coverage* and *Release 1.2 run*. The recorded figures of each level stand in ``signoff.csv``, which ``signoff run --record`` writes: the lane's and the cluster's from release 1.2's first build, against which the release run's record checks passed within their 2% bands.
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels*, *One lane input port: benches, survivors and coverage*, *Release 1.2 run* and *Flat timing held to no violation*. The recorded figures of each level stand in ``signoff.csv``, which ``signoff run --record`` writes: the lane's and the cluster's from release 1.2's first build, against which the release run's record checks passed within their 2% bands.

@@ -70,7 +70,7 @@ All figures are from the release 1.2 release run (commit 58d4d2b), named in the 
 | NoC port register clock arrival | within 30 ps of the mean (sign-off allows 55.6 ps) | 16.5 ps SS, 12.8 ps TT, 10.9 ps FF (33.8 ps at SS in the first build) | cluster sign-off run, `clocks` |
 | Lane slack, both modes | setup at least +10 ps, hold at least +3 ps (flow targets) | setup +24.5 ps SS, +218.0 ps TT, +264.9 ps FF; hold +6.1 ps SS, +6.2 ps TT, +3.5 ps FF | lane sign-off run |
 | Cluster slack, both modes | setup at least +10 ps, hold at least +3 ps (flow targets) | setup +13.0 ps SS, +108.3 ps TT, +154.5 ps FF; hold +7.6 ps SS, +11.3 ps TT, +3.0 ps FF | cluster sign-off run |
-| Flat timing across both levels | reported | setup +11.2 ps; hold +5.9 ps SS, +3.0 ps FF in func; within 3.2 ps of the lane alone and 0.6 ps of the cluster alone | `make flat-timing` |
+| Flat timing across both levels | no violation: worst slack at least 0 and no violating endpoint, setup and hold, both modes, SS and FF, flat and each level alone | no violation in any session; setup +11.2 ps; hold +5.9 ps SS, +3.0 ps FF in func; within 3.2 ps of the lane alone and 0.6 ps of the cluster alone | `make flat-timing` on the release 1.2 layouts built again at commit 70a6ae9 (*Flat timing held to no violation*) |
 | Views against each level | no port optimistic beyond 21 ps SS, 16 ps TT, 12 ps FF | largest: lane +17.3 ps, cluster +19.8 ps (output hold, SS) | `make views-check` |
 | Lane outline | at most 23,420 um² | 141.576 x 158.496 um = 22,439 um² | lane sign-off run, goal `die_area_um2` |
 | Cluster outline | at most 115,620 um² | 337.716 x 329.400 um = 111,244 um² | cluster sign-off run, goal `die_area_um2` |
@@ -100,7 +100,7 @@ All figures are from the release 1.2 release run (commit 58d4d2b), named in the 
 
 ## Sign-off status
 
-Signed off. In the release 1.2 release run both levels end SIGNOFF PASS under the release bars, and the own checks pass: scan shift, four-state reset, floorplan and scan targets, the hold-buffer census, flat timing, the views check and the hand-off set. Every review row has a test or run (*Design review*, rows P1 to P5 for this release). Release 1.2 is recorded in *Release 1.2 run*, release 1.1 in *Release 1.1 run*, the final benches in *Survivor tests and the final sign-off benches*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`. Release 1.1 stays buildable from commit 9cd5d9d.
+Signed off. In the release 1.2 release run both levels end SIGNOFF PASS under the release bars, and the own checks pass: scan shift, four-state reset, floorplan and scan targets, the hold-buffer census, flat timing, the views check and the hand-off set. Every review row has a test or run (*Design review*, rows P1 to P5 for this release). Release 1.2 is recorded in *Release 1.2 run*, release 1.1 in *Release 1.1 run*, the final benches in *Survivor tests and the final sign-off benches*, release 1.0 in *Release 1.0 run*, and the earlier runs in `runs/`. Release 1.1 stays buildable from commit 9cd5d9d. The flat timing check fails on a violation from commit 70a6ae9 on, and on the release 1.2 layouts, built again by `make signoff signoff_flags=--release` with both levels ending SIGNOFF PASS, it passed (*Flat timing held to no violation*).
 
 ### Open items
 
@@ -135,7 +135,7 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | `make lane-check`, `make targets` | floorplan and scan targets of the placed lane, or of both finished layouts |
 | `make xcheck`, `make scan-final` | four-state reset simulation; scan shift through both routed netlists |
 | `make survivors` | each listed mutant survivor applied by hand to a copy of the RTL and played through every bench run (about 12 minutes) |
-| `make flat-timing` | both levels timed flat, and each level alone |
+| `make flat-timing` | both levels timed flat, and each level alone, failing on any violation |
 | `make handoff`, `make views-check` | the hand-off set in `build/handoff`; both levels' views against their own timing, port by port |
 | `make images`, `make hold-buffers` | the layout pictures; the hold buffer census by class, held to its targets |
 
