@@ -270,7 +270,7 @@ Iterations count at the omega step, so a malformed SPMV2 pass does not count. Pa
 Operation and ordering
 ----------------------
 
-Outside a solve the cluster takes every packet at the full beat rate, from 8 cycles after the STATUS beat of the previous solve at the latest. A START waits until the STATUS of an earlier START has gone out. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
+Outside a solve the cluster takes every packet at the full beat rate, from 8 cycles after the STATUS beat of the previous solve at the latest. A START waits until the STATUS of an earlier START has gone out, and the packets behind it wait with it. After a START the cluster may take no beat in the second to fourth cycles after the START beat, or, for a START taken before or with that STATUS beat, in the 5 cycles after it. CONFIG, LOAD and START act in arrival order, so a CONFIG after a LOAD does not disturb the loaded vectors, and a START sees every packet that arrived before it. A MATRIX packet that arrives outside a solve is accepted and discarded without an error, because the host streams passes ahead of the solve's end.
 
 During a solve the cluster accepts a header only when it needs its next matrix pass. Between passes ``s_axis_tready`` stays low. A MATRIX header then starts the pass. Any other known packet at that point sets error flag 2 (an unknown type sets flag 0) and is discarded, and the cluster waits for the next header. Once the stop is decided, MATRIX packets are accepted and discarded again, while SOLUTION and STATUS go out. A packet of another type that arrives then is held until the STATUS beat has gone out, and is taken as outside a solve.
 
