@@ -5,7 +5,7 @@ SHELL := /bin/bash
 openroad := openroad -no_init -threads 4 -exit
 
 .PHONY: FORCE lane-synth lane-floorplan lane-pdn lane-pins lane-global-place lane-place \
-	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-early-lane ci-early-cluster \
+	lane-check ci-lane ci clean-lane ci-signoff ci-crossbar ci-port ci-early-lane ci-early-cluster \
 	xcheck survivors scan-lane scan-final targets flat-timing handoff views-check images hold-buffers signoff
 
 # Content stamps
@@ -114,7 +114,11 @@ ci-early-lane: $(lane_dir)/5_global_place.odb
 ci-early-cluster: $(cluster_dir)/1_synth.v
 	signoff run signoff/bcg_cluster.toml --early $< --out build/signoff/early_cluster
 
-ci: ci-signoff ci-crossbar ci-lane ci-early-lane ci-early-cluster
+# Input port checks bound into the cluster testbench, on rtl/ and on each listed fault
+ci-port:
+	python3 tests/port/run.py --jobs 3
+
+ci: ci-signoff ci-crossbar ci-port ci-lane ci-early-lane ci-early-cluster
 
 # Own checks
 xcheck:
@@ -275,7 +279,7 @@ signoff:
 	test "$$(cat build/logs/signoff_bcg_lane.rc)" = 0 || failed=1; \
 	/usr/bin/time -f 'make signoff: bcg_cluster sign-off run in %e s' \
 	    signoff run signoff/bcg_cluster.toml -j 8 $(signoff_flags) || failed=1; \
-	$(MAKE) xcheck scan-final targets hold-buffers flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
+	$(MAKE) xcheck ci-port scan-final targets hold-buffers flat-timing cluster_lane_db=$(lane_dir)/final.odb || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) views-check || failed=1; \
 	$(MAKE) images image_dir=build/images || failed=1; \

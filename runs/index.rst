@@ -308,4 +308,4 @@ Every run that decided something has a record in this folder, named in the last 
      - the release run's figures; pictures equal byte for byte
      - *Flat timing held to no violation*
 
-The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels*, *One lane input port: benches, survivors and coverage*, *Release 1.2 run* and *Flat timing held to no violation*. The recorded figures of each level stand in ``signoff.csv``, which ``signoff run --record`` writes: the lane's and the cluster's from release 1.2's first build, against which the release run's record checks passed within their 2% bands.
+The earlier ``make signoff`` runs are summarized in *Earlier make signoff runs*. Sign-off checks and the project's own checks are recorded in *Mutants, first draw*, *Release 1.0 run*, *Mutant tests, FP32 datapath*, *Control and reset survivors of the second mutants draw*, *Scan enable in the shift mode*, *Release 1.1 run*, *Survivor tests and the final sign-off benches*, *Four-state reset check*, *Target and scan checks on the finished layouts*, *Flat timing*, *Hand-off views and power-feed trials*, *Hand-off views against both levels*, *One lane input port: benches, survivors and coverage*, *Release 1.2 run*, *Flat timing held to no violation* and *Input port after the stop*. The recorded figures of each level stand in ``signoff.csv``, which ``signoff run --record`` writes: the lane's and the cluster's from release 1.2's first build, against which the release run's record checks passed within their 2% bands.

@@ -19,24 +19,26 @@ def bench_runs():
         return json.load(handle)["bench"]["plusargs"]
 
 
-def sources(rtl):
+def sources(rtl, extra=()):
     files = ["tb/bcg_cluster_tb.sv"]
     files += sorted(glob.glob(os.path.join(ROOT, rtl, "*.v")))
     files += sorted(glob.glob(os.path.join(ROOT, "tests", "models", "*.v")))
+    files += [os.path.join(ROOT, path) for path in extra]
     return [os.path.relpath(path, ROOT) for path in files]
 
 
-# Build the bench with the sign-off tool's initial-value settings
-def build(folder, rtl="rtl", icarus=False):
+# Build the bench with the sign-off tool's initial-value settings, with any
+# extra sources (monitors bound into the bench) after the others
+def build(folder, rtl="rtl", icarus=False, extra=()):
     os.makedirs(folder, exist_ok=True)
     if icarus:
         binary = os.path.join(folder, "bench.vvp")
-        command = ["iverilog", "-g2012", "-s", "bcg_cluster_tb", "-o", binary] + sources(rtl)
+        command = ["iverilog", "-g2012", "-s", "bcg_cluster_tb", "-o", binary] + sources(rtl, extra)
         program = ["vvp", "-n", binary]
     else:
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
                    "--x-initial", "unique", "--x-assign", "unique",
-                   "--top-module", "bcg_cluster_tb", "--Mdir", folder, "-o", "bench"] + sources(rtl)
+                   "--top-module", "bcg_cluster_tb", "--Mdir", folder, "-o", "bench"] + sources(rtl, extra)
         program = [os.path.join(folder, "bench")]
     log = os.path.join(folder, "build.log")
     with open(log, "w") as handle:

@@ -6,6 +6,10 @@ Culcairn-BCG is the BiCGSTAB solver cluster of a sparse-solver accelerator, buil
 
 The finished cluster with the lanes' layouts merged in (`make images`). Blue: the lanes' vector SRAMs. Orange: the gather banks. Magenta: the crossbar's cells. Light green: the cluster's other cells. Dark green: the lanes' cells. Yellow hatch: SRAM keep-outs. Grey hatch: the channel between the lane rows. The routing is dimmed. The finished lane is in `runs/images/lane.png`.
 
+## Since release 1.2: the input port after the stop
+
+The interface requires that, once the stop is decided, MATRIX packets are accepted and discarded again while SOLUTION and STATUS go out (*Culcairn-BCG interface*, *Operation and ordering*). The sign-off testbench compares every output beat and times `s_axis_tready` outside a solve, but not in that window, so a sequencer that never raises `stopped`, which holds the streamed-ahead passes at the port until the STATUS beat has gone out, passed every test. The sign-off testbench stays as it is. A monitor bound into it, `tests/port/stop_drain_check.sv`, requires every MATRIX beat offered between a SOLUTION header and its STATUS beat to find `s_axis_tready` high, and `make ci-port`, part of `make ci`, plays every bench run with it on `rtl/` and on a copy with that fault. On `rtl/` no beat of the 21,150 offered in the window was refused; with the fault the monitor fails 11 of the 12 runs while the bench alone passes all 12 (*Input port after the stop*). The RTL, the constraints and the layouts are unchanged, so the sign-off figures stay those of release 1.2.
+
 ## Release 1.2
 
 Release 1.2 recovers area and power from release 1.1 without changing the function, the cycles per iteration (10,251) or the gather latency (5). The sign-off benches are the final benches of release 1.1, unchanged. Its release run built every level from a clean clone with an empty build folder and an empty `HOME`, and ran both sign-off runs with `--release` (*Release 1.2 run*):
@@ -110,6 +114,7 @@ These are known and not fixed.
 - No register behind a clock gate is reset in the present RTL, so the gate wrapper's reset term, which the specification asks for, guards none yet. Its mutants stay listed.
 - `reset_sweep` sweeps each cycle of a lane command's transfer, not of the command's whole execution, and the omega step's divide and multiply, not beta's. The single-bit comparisons clear a bit in the limit only, not in the compared value. The hold sweep releases a buffer at occupancy 0 only in some runs.
 - A view holds one clock-to-output table a transition and takes the chip's load at the level's last driver, so hold at the outputs reads better through the views than on the level, by up to 17.3 ps on the lane and 19.8 ps on the cluster at SS. The views check's tolerance covers it, and the integration notes give the margins to keep.
+- The input port after the stop is checked by an own monitor beside the sign-off testbench, not by sign-off: the sign-off runs' `mutants` and `gatesim` checks play the testbench alone, and the monitor has not been run on the gate-level netlists. The `control` run offers no MATRIX beat in that window (*Input port after the stop*).
 - The paths from `scan_en` are timed at the 10 ns shift period only, so the capture scheme must stay launch-on-capture.
 - The cluster's static drop holds its 2% only while every M9 strap is fed along its length (*Hand-off views and power-feed trials*, on the release 1.0 layout).
 - Hold margins stay near the flow's target of +3 ps: lane +3.5 ps and cluster +3.0 ps at FF.
@@ -124,7 +129,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,mutants`, the crossbar testbench, the lane flow through global placement with its constraint and floorplan checks, and `signoff run --early` on both levels.
+It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,mutants`, the crossbar testbench, the input port checks (`make ci-port`), the lane flow through global placement with its constraint and floorplan checks, and `signoff run --early` on both levels.
 
 `make signoff` builds every level from a clean checkout, runs both sign-off runs and the own checks, and writes the hand-off set and the pictures. It takes about three hours. A release runs it as `make signoff signoff_flags=--release`. Stages rerun when the content of their inputs changes, not their dates.
 
@@ -134,6 +139,7 @@ It runs `signoff run signoff/bcg_cluster.toml --only lock,design,bench,coverage,
 | `make lane-backend`, `make cluster-backend` | clock tree with the scan chains ordered by clock leaf, routing, the routed hold repair, GDS, and each level's abstract, timing views and netlist |
 | `make lane-check`, `make targets` | floorplan and scan targets of the placed lane, or of both finished layouts |
 | `make xcheck`, `make scan-final` | four-state reset simulation; scan shift through both routed netlists |
+| `make ci-port` | the input port monitors bound into the sign-off testbench, played through every bench run on `rtl/` and on each listed fault, which must fail them (about a minute) |
 | `make survivors` | each listed mutant survivor applied by hand to a copy of the RTL and played through every bench run (about 12 minutes) |
 | `make flat-timing` | both levels timed flat, and each level alone, failing on any violation |
 | `make handoff`, `make views-check` | the hand-off set in `build/handoff`; both levels' views against their own timing, port by port |
